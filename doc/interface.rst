@@ -208,7 +208,8 @@ takes effect at edge ``n`` therefore applies to instructions sampled at edge
 ``n`` and later. An instruction for a disabled tile has no effect on it, and
 the tile's departing halves pass unchanged. Clearing a tile enable never
 stops instructions already dispatched: they complete with their results.
-Classes 2 and 3 are ignored completely.
+Classes 2 and 3 are ignored completely. A coefficient load (class 1) uses
+only ``tile_mask`` and ignores every other field.
 
 4.3 Timing of a compute instruction
 -----------------------------------
@@ -406,8 +407,10 @@ format.
 -----------------------------
 
 ``bf16(v)`` rounds an FP32 value to BF16 with round to nearest, ties to
-even. A finite value that rounds above the BF16 range becomes infinity of
-its sign. A NaN gives the canonical NaN.
+even. A subnormal ``v`` gives a zero of its sign. A finite value that rounds
+above the BF16 range becomes infinity of its sign. A NaN gives the canonical
+NaN (``0x7FC0`` as BF16). Integer results can reach ``bf16()`` as FP32 bit
+patterns, so these rules apply to any 32-bit value.
 
 ``fma(a, b, c)`` takes BF16 ``a`` and ``b`` and FP32 ``c``. The product is
 exact, and the sum is rounded once to FP32 with round to nearest, ties to
@@ -432,9 +435,11 @@ tile's 16-entry table:
 1. ``x = bf16(v)``.
 2. The segment ``s`` is the largest ``i`` in 1 to 15 whose breakpoint
    ``bp[i] <= x`` as real values (``-0 = +0``, and a NaN breakpoint never
-   compares), else 0. The breakpoint of entry 0 is not used.
+   compares, and a subnormal breakpoint is read as a zero), else 0. The
+   breakpoint of entry 0 is not used.
 3. If ``v`` is a NaN the result is the canonical NaN. Otherwise, if the
-   slope of entry ``s`` is a zero of either sign, the result is the entry's
+   slope of entry ``s`` is a zero of either sign or a subnormal, the result
+   is the entry's
    intercept, with a subnormal read as a zero and a NaN made canonical, even
    for an infinite ``x``. Otherwise the result is
    ``fma(x, slope[s], intercept[s])``.
@@ -466,7 +471,7 @@ low bits and zeros above.
      - Unchanged
    * - 2
      - BF16
-     - ``bf16(v)`` in bits 15 to 0
+     - ``bf16(v)`` in bits 15 to 0 (NaN gives ``0x7FC0``)
    * - 3
      - E4M3
      - Round to nearest even, with E4M3 subnormals. A magnitude above 448
@@ -502,8 +507,9 @@ instructions sampled at edges ``r-11`` to ``r+k-1`` (``r-16`` with two ALUs)
 are discarded and write nothing. Those sampled at ``r-12`` (``r-17``) or
 earlier complete normally. The first instruction accepted is the one sampled
 at edge ``r+k``, and it behaves exactly as in normal operation. A
-coefficient load that is streaming when reset arrives stops, and the tile
-tables keep what they had written. The streams, the coefficient tables and
+coefficient load accepted at edge ``q`` that is streaming when reset
+arrives stops: entry ``i`` is still written when ``q+2+i <= r``, and no
+later entry is. The tile tables keep what they hold. The streams, the coefficient tables and
 all AXI-domain state are unaffected.
 
 9.2 AXI reset
@@ -516,8 +522,9 @@ half-received write or pending response is dropped. ``TILE_EN`` and ``CTRL``
 are cleared. The master coefficient table keeps its contents. The ready
 outputs rise at the first edge at which ``axi_rst_n`` is sampled high, so the
 first handshake can occur at the next ``axi_clk`` edge. One low edge is a
-valid reset. Core-domain state is unaffected, except that cleared tile enables
-stop new dispatches from the next instruction on (section 4.2).
+valid reset. A handshake at the first edge that samples ``axi_rst_n`` low
+does not take effect. Core-domain state is unaffected, except that the
+cleared tile enables apply to dispatch as section 4.2 states.
 
 10. Scan
 ========
@@ -630,7 +637,8 @@ with ``tile_mask[t]`` set and ``TILE_EN[t]`` set just after edge ``q``:
 * The tile's entry ``i`` changes at edge ``q+4+i``.
 
 An accepted load with no tile selected still occupies the sequencer for
-16 cycles. A load that is not accepted is ignored completely.
+16 cycles. A load that is not accepted is ignored completely. The tile
+tables have no reset and are unknown until their first load.
 
 12.2 Loads and activation in flight
 -----------------------------------
@@ -657,7 +665,8 @@ Each tile has one clock gate at the top. The tile's clock runs at edge
 ``IDLE_COUNT[t]`` increases by one at each edge ``e`` at which tile ``t``'s
 clock does not run and ``IDLE_COUNT_EN`` holds 1 just before ``e``.
 ``STATUS[t]`` read at handshake edge ``a`` is 1 when the tile's clock runs
-at edge ``a``.
+at edge ``a``. ``STATUS[8]`` read at edge ``a`` is 1 when a load accepted at
+edge ``q`` has ``q+2 <= a <= q+17``.
 
 14. Cases where requests meet
 =============================

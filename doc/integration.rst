@@ -1,0 +1,200 @@
+=======================================
+Stromatolite-VXU Integration Notes
+=======================================
+
+1. Block
+========
+
+The VXU is delivered as a hard block of about 185 x 430 um in ASAP7, with
+eight copies of one hardened tile under a top level. It routes signals up to
+M7, and M8 and M9 carry only power. The chip places it 20 times between its
+memory and matrix slices, which abut it on the west and east edges. Its
+function and port behaviour are defined in the Stromatolite-VXU Interface
+Specification, and its floorplan, clocking and budgets in the
+Stromatolite-VXU Block Specification.
+
+Every figure in these notes is a plan value until the sign-off run of both
+levels has measured it. Measured figures replace them in the README.
+
+2. Hand-off views
+=================
+
+The views handed to the chip team are listed below. Timing views are given
+at the three corners of the kit (SS at 0.63 V and 100 C, TT at 0.70 V and
+25 C, FF at 0.77 V and 0 C). SS and FF are signed off, and TT is provided
+for chip-level estimates.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 26 14 14 46
+
+   * - View
+     - Tile
+     - Top
+     - Notes
+   * - GDS
+     - Yes
+     - Yes
+     - The top's GDS contains the eight tile placements merged in.
+   * - LEF abstract
+     - Yes
+     -
+     - Outline, pins and routing obstructions on M1 to M6.
+   * - Liberty timing model
+     - Yes
+     -
+     - SS, TT and FF, one corner per view.
+   * - Netlist
+     - Yes
+     - Yes
+     - After scan stitching, clock tree and repair.
+   * - SPEF
+     - Yes
+     - Yes
+     - Extracted from the routed layout, one file per corner.
+   * - SDC
+     - Yes
+     - Yes
+     - One per mode (``func`` and ``shift``).
+   * - Power and drop
+     -
+     - Yes
+     - Full-load, idle and two-tile power at SS, and the static IR map at
+       full load.
+
+``make views`` builds all of them from a clean checkout, and
+``make signoff`` rebuilds both levels to GDS and runs sign-off on each. The
+views are build products and are not kept in the repository. Each Liberty
+model is written from an SDC that has no driving cell on the clock port,
+because that cell's delay would otherwise be counted into every arc.
+
+3. Abutment and pin order
+=========================
+
+Streams enter and leave in lane order, from lane 0 at the south to lane 15
+at the north. Lanes ``2t`` and ``2t+1`` have their pins at the height of
+tile row ``t``, 256 pins for each tile row on each edge, on M4 and M6
+alternately. The west edge carries ``stream_e_in`` and ``stream_w_out``, and
+the east edge carries ``stream_w_in`` and ``stream_e_out``. A lane's pins lie
+at the same heights on both edges, so the chip's stream wiring runs straight
+across the block. The neighbouring slices must present their pins in the
+same order and at the same heights, and the exact positions are those of the
+top's layout.
+
+The stream ports are budgeted at 320 ps in and out because the neighbours
+abut, so each side owns only the wire on its own side of the edge. Every
+stream port is registered at the edge of the block (Interface
+Specification, section 3).
+
+The instruction, AXI4-Lite, clock, reset and scan pins are on the south edge
+on M5, with ``clk`` and ``axi_clk`` at its centre.
+
+4. Clocks
+=========
+
+``clk`` (1.1 GHz) and ``axi_clk`` (550 MHz) enter at the centre of the south
+edge. They must come from one PLL, with every rising edge of ``axi_clk``
+aligned with every second rising edge of ``clk`` at the block pins, because
+paths between them are timed as synchronous and the block has no
+synchronizer. The block is built for an insertion delay of 550 ps from
+either pin to every flop (limit 600 ps) with a skew of 60 ps (limit
+100 ps). The port registers lie within 45 ps of the mean arrival, and the
+port budgets below count from that mean. The chip's tree should deliver the
+clock to the pin early enough that the block's mean arrival matches the
+neighbouring slices' port registers. In scan shift both pins are driven at
+100 MHz.
+
+5. Resets
+=========
+
+``rst_n`` and ``axi_rst_n`` are active low and synchronous. The chip's reset
+controller must assert and release each one on a rising edge of its own
+clock, because they are registered without a synchronizer. A core reset
+needs at least two ``clk`` edges, and an AXI reset one ``axi_clk`` edge. The
+two resets are independent, and the streams keep passing through either of
+them. The discarded instructions, the first accepting edges and the state
+that each reset clears are given in the Interface Specification, sections
+9.1 and 9.2.
+
+6. Scan
+=======
+
+The scan ports are ``scan_en``, ``scan_in[40:0]`` and ``scan_out[40:0]`` on
+the south edge. Chains 0 to 31 run through the tiles, chains 32 to 39 through
+the top's core-domain flops and chain 40 through its ``axi_clk`` flops
+(Interface Specification, section 10). In shift, ``scan_en`` is held high,
+which forces every clock gate on, and both clocks run at 100 MHz. In
+functional operation ``scan_en`` must be held low.
+
+7. Power grid and bumps
+=======================
+
+The package places bumps over the whole block at a 50 um pitch, with VDD and
+VSS alternating. The block's M8 and M9 mesh lies under the bumps, and its
+drop is fed over each bump's landing on M9. The bump grid's offset from the
+block's origin must be agreed before the top's grid is built, because the M9
+straps and the drop's feed points follow it. The block has one supply and no
+power domains.
+
+8. IR-drop sharing
+==================
+
+The specification allows a static drop of 3% per rail at 1.25 times
+full-load power, which is 2.4% at full load. The drops of the two levels
+add, so the top is held to 2.0% from the bump landings to the tile pins and
+each tile to 0.4% from its pins to its rails. The package, the bumps and any
+drop above the bump landings are outside these figures. Full-load power is
+estimated at 80 to 120 mW at SS.
+
+9. Timing at the block ports
+============================
+
+The port budgets of the functional mode are listed below. Each delay is the
+time taken outside the block, counted from the mean clock arrival at the
+block's port registers, and the setup uncertainty is 30 ps.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 12 12 12 36
+
+   * - Ports
+     - Clock
+     - Input
+     - Output
+     - Left inside the block
+   * - ``stream_e_in``, ``stream_w_in``
+     - ``clk``
+     - 320 ps
+     -
+     - 559 ps, pin to arriving register
+   * - ``stream_e_out``, ``stream_w_out``
+     - ``clk``
+     -
+     - 320 ps
+     - 559 ps, departing register to pin
+   * - ``instr_valid``, ``instr_data``
+     - ``clk``
+     - 410 ps
+     -
+     - 469 ps, pin to instruction register
+   * - ``rst_n``
+     - ``clk``
+     - 410 ps
+     -
+     - 469 ps, pin to reset register
+   * - ``s_axi_*``
+     - ``axi_clk``
+     - 1,000 ps
+     - 1,000 ps
+     - 788 ps
+   * - ``axi_rst_n``
+     - ``axi_clk``
+     - 1,000 ps
+     -
+     - 788 ps, pin to reset register
+
+Inputs are driven by a ``BUFx4_ASAP7_75t_R``. Outputs drive 4 fF on the
+streams and 10 fF elsewhere. The reset budgets are the project's own and
+follow the instruction and AXI ports. ``scan_en`` is held at 0 by case
+analysis in the functional mode. In the shift mode every port has 3.0 ns in
+and out of the 10 ns period.
