@@ -133,9 +133,9 @@ their input delays in the project's own sign-off configuration.
 2. Later findings
 =================
 
-Three further cases were found by reading the plan against the
-Stromatolite-VXU Interface Specification. Their outcomes are settled there
-and listed below.
+Four further cases were found by reading the plan against the
+Stromatolite-VXU Interface Specification and the floorplan. Their outcomes
+are listed below.
 
 .. list-table::
    :header-rows: 1
@@ -170,3 +170,15 @@ and listed below.
        second ALU takes the first ALU's result as ``x`` with the same B and
        C (sections 5 and 6.1).
      - random and special runs
+   * - DR-17
+     - The tile is hardened once, so the mirrored lower tile of each pair
+       and the upright upper tile present their side pins in opposite lane
+       order. One tile row in each pair sees its 256 stream bits per edge
+       reversed against the block pins, with wires of up to 44 um in the
+       stream column.
+     - Medium
+     - No change to the tile. The arriving and departing registers of each
+       row are placed by the stream column between the block pin and the
+       tile pin, so the reversal is absorbed in the column's one-cycle hop.
+     - placed timing of the hop paths at both levels, and the flat timing
+       script

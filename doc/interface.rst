@@ -417,9 +417,10 @@ exact, and the sum is rounded once to FP32 with round to nearest, ties to
 even. Further rules:
 
 * Subnormal inputs are read as zeros of their sign.
-* A rounded result whose magnitude is below ``2^-126`` is a zero with the
-  sign of the exact result. One whose magnitude is above the FP32 range is
-  infinity of its sign.
+* The exact sum is rounded to a 24-bit significand as if the exponent
+  range were unbounded. A rounded result whose magnitude is below
+  ``2^-126`` is then a zero with the sign of the exact result, and one
+  above the largest finite FP32 value is infinity of its sign.
 * A NaN input, ``0 * inf``, and ``inf - inf`` give the canonical NaN.
 * An exact zero sum is ``+0``, except that ``-0`` results when both the
   product and ``c`` are ``-0`` (or the product is ``-0`` and ``c`` is a
@@ -475,12 +476,14 @@ low bits and zeros above.
    * - 3
      - E4M3
      - Round to nearest even, with E4M3 subnormals. A magnitude above 448
-       (infinity included) saturates to 448 of its sign. NaN gives ``0x7F``
+       (infinity included) saturates to 448 of its sign. A zero keeps its
+       sign. NaN of either sign gives ``0x7F``
    * - 4
      - E5M2
      - Round to nearest even, with E5M2 subnormals. A finite magnitude that
        rounds above 57344 saturates to 57344 of its sign, infinity stays
-       infinity, and NaN gives ``0x7E``
+       infinity, and a zero keeps its sign. NaN of either sign gives
+       ``0x7E``
    * - 5
      - INT8
      - Saturated to -128 to 127
