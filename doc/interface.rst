@@ -23,8 +23,9 @@ An output *changes at edge n* when it takes its new value just after edge
 ``n`` and holds it until the next change. ``axi_clk`` rises on every second
 ``clk`` edge, so every ``axi_clk`` edge is also a ``clk`` edge.
 
-The block is built with ``ALUS_PER_LANE = 1``. Figures for two ALUs are given
-in brackets where they differ. ``A`` below stands for ``ALUS_PER_LANE``.
+The block is built with ``ALUS_PER_LANE = 2``. Edges are given for one ALU
+first, and the figures for two ALUs, which apply to this build, follow in
+brackets or in their own column.
 
 2. Ports
 ========

@@ -168,10 +168,19 @@ Specification.
 4. ALUs per lane
 ================
 
-The block is built with one ALU per lane. The package parameter
-``ALUS_PER_LANE`` allows one or two, and the first synthesis sets it to the
-value whose tile cell count is nearest the estimate of 27,000 cells. The
-README gives the measured count. With two ALUs every instruction passes
+The block is built with two ALUs per lane. The package parameter
+``ALUS_PER_LANE`` allows one or two, and the first synthesis of the tile set
+it to the value whose cell count is nearest the estimate of 27,000 cells, as
+the table below shows (synthesis at SS, 909 ps, before scan and placement).
+
+=================  ===========  =========
+ALUs per lane      Tile cells   Registers
+=================  ===========  =========
+1                  17,161       3,039
+2                  24,618       4,489
+=================  ===========  =========
+
+With two ALUs every instruction passes
 both, and an instruction that needs one operation sets the second to pass
 its input. The second ALU takes the first ALU's result as ``x``, with the
 same operands B and C (Interface Specification, section 6.1). One fixed lane

@@ -7,7 +7,7 @@ package vxu_pkg;
   // --------------------------------------------------------------------------
   // Sizes
   // --------------------------------------------------------------------------
-  localparam int ALUS_PER_LANE  = 1;
+  localparam int ALUS_PER_LANE  = 2;
   localparam int TILES          = 8;
   localparam int LANES_PER_TILE = 2;
   localparam int LANES          = TILES * LANES_PER_TILE;

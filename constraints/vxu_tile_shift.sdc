@@ -1,0 +1,46 @@
+# ==============================================================================
+# vxu_tile_shift.sdc : tile constraints, scan shift mode
+# ==============================================================================
+
+# ------------------------------------------------------------------------------
+# Core clock, driven by the tester at 100 MHz
+# ------------------------------------------------------------------------------
+create_clock -name clk -period 10000 [get_ports clk]
+
+set_clock_uncertainty -setup 30 [get_clocks clk]
+set_clock_uncertainty -hold  10 [get_clocks clk]
+
+# ------------------------------------------------------------------------------
+# On-chip variation
+# ------------------------------------------------------------------------------
+set_timing_derate -early 0.95 -cell_delay
+set_timing_derate -late  1.05 -cell_delay
+set_timing_derate -early 0.95 -net_delay
+set_timing_derate -late  1.05 -net_delay
+
+# ------------------------------------------------------------------------------
+# Mode
+# ------------------------------------------------------------------------------
+# Shift holds scan_en high, so every flop takes its scan input and every clock
+# gate is forced open.
+set_case_analysis 1 [get_ports scan_en]
+
+# ------------------------------------------------------------------------------
+# Drivers and loads
+# ------------------------------------------------------------------------------
+set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]
+
+set_load 10 [all_outputs]
+
+# ------------------------------------------------------------------------------
+# Port budgets against the mean clock arrival
+# ------------------------------------------------------------------------------
+# Every pin takes 4.0 ns, which covers the top's 3.0 ns at its own pins and the
+# wire from the south edge to the tile.
+source /opt/signoff/sdc.tcl
+set clk_outside [at_mean_arrival clk]
+
+set_input_delay  {*}$clk_outside -max 4000 [all_inputs -no_clocks]
+set_input_delay  {*}$clk_outside -min 0    [all_inputs -no_clocks]
+set_output_delay {*}$clk_outside -max 4000 [all_outputs]
+set_output_delay {*}$clk_outside -min 0    [all_outputs]
