@@ -1,0 +1,33 @@
+# ==============================================================================
+# flow.mk : synthesis and layout tool commands
+# ==============================================================================
+
+# ------------------------------------------------------------------------------
+# Tools
+# ------------------------------------------------------------------------------
+LAYPNR    ?= /usr/local/bin/laypnr
+FLOW_HOME ?= /opt/orfs/flow
+NUM_CORES ?= 4
+
+# ------------------------------------------------------------------------------
+# Synthesis
+# ------------------------------------------------------------------------------
+# $(call synthesize,LEVEL,OUTDIR) writes OUTDIR/synth.v and OUTDIR/synth.sdc
+synthesize = tools/synth.sh $(1) $(2)
+
+# ------------------------------------------------------------------------------
+# Layout flow
+# ------------------------------------------------------------------------------
+# $(call layout,LEVEL,NETLIST,SDC,TARGETS) runs the flow of one level in
+# build/LEVEL/flow. The -o flags keep the flow from synthesizing again: the
+# netlist is copied in as the flow's own synthesis result.
+layout_results = $(CURDIR)/build/$(1)/flow/results/asap7/$(1)/base
+
+layout = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
+  DESIGN_CONFIG=$(CURDIR)/flow/$(1)/config.mk \
+  WORK_HOME=$(CURDIR)/build/$(1)/flow \
+  SYNTH_NETLIST_FILES=$(abspath $(2)) SDC_FILE=$(abspath $(3)) \
+  OPENROAD_EXE=$(LAYPNR) NUM_CORES=$(NUM_CORES) \
+  -o $(call layout_results,$(1))/1_2_yosys.v \
+  -o $(call layout_results,$(1))/1_2_yosys.sdc \
+  $(4)
