@@ -666,6 +666,11 @@ Each tile has one clock gate at the top. The tile's clock runs at edge
 * An accepted load for the tile was sampled at an edge ``q`` with
   ``q+2 <= e <= q+30`` (``q+35``).
 
+A core reset ends every window: when ``rst_n`` is sampled low at edges
+``r`` to ``r+k-1``, windows of instructions and loads sampled before ``r``
+give no edge after ``r+1``. A core reset also frees the load sequencer, so a
+load sampled at ``r+k`` is accepted.
+
 ``IDLE_COUNT[t]`` increases by one at each edge ``e`` at which tile ``t``'s
 clock does not run and ``IDLE_COUNT_EN`` holds 1 just before ``e``.
 ``STATUS[t]`` read at handshake edge ``a`` is 1 when the tile's clock runs
