@@ -1,0 +1,71 @@
+# ==============================================================================
+# config.mk : layout settings for the vxu block top
+# ==============================================================================
+
+TOP_FLOW_DIR := $(abspath $(dir $(lastword $(MAKEFILE_LIST))))
+PROJECT_DIR  := $(abspath $(TOP_FLOW_DIR)/../..)
+TILE_VIEWS   := $(PROJECT_DIR)/build/vxu_tile/views
+
+# ------------------------------------------------------------------------------
+# Design
+# ------------------------------------------------------------------------------
+export PLATFORM        = asap7
+export DESIGN_NAME     = vxu
+export DESIGN_NICKNAME = vxu
+
+export SYNTH_NETLIST_FILES ?= $(PROJECT_DIR)/build/vxu/synth/synth.v
+export SDC_FILE            ?= $(PROJECT_DIR)/constraints/vxu_func.sdc
+
+# ------------------------------------------------------------------------------
+# Libraries, corners and the tile
+# ------------------------------------------------------------------------------
+export ASAP7_USE_VT   = RVT LVT SLVT
+export CORNER         = WC
+export CORNERS        = slow fast
+export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(TILE_VIEWS)/vxu_tile_SS.lib
+export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(TILE_VIEWS)/vxu_tile_FF.lib
+export ADDITIONAL_LEFS += $(TILE_VIEWS)/vxu_tile.lef
+
+override DONT_USE_CELLS = *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*
+export DONT_USE_CELLS
+
+# ------------------------------------------------------------------------------
+# Floorplan
+# ------------------------------------------------------------------------------
+# Stream columns of 10.8 um on both sides of the 160 um tiles. Upwards: the
+# south strip of 27.0 um, then eight tiles with four control channels of 8.1 um
+# and three pair channels of 5.4 um between them.
+TILE_HEIGHT := $(shell awk '$$1 == "SIZE" { print $$4; exit }' $(TILE_VIEWS)/vxu_tile.lef 2>/dev/null)
+DIE_HEIGHT  := $(shell awk 'BEGIN { print 27.0 + 8 * $(or $(TILE_HEIGHT),0) + 4 * 8.1 + 3 * 5.4 }')
+
+export DIE_AREA  = 0 0 181.6 $(DIE_HEIGHT)
+export CORE_AREA = 0 0 181.6 $(DIE_HEIGHT)
+
+# The stock halo of 10 um would close the channels and stream columns to the
+# placer. One row above and below each tile and ten sites beside it are kept.
+export MACRO_PLACE_HALO = 0.54 0.27
+
+export FOOTPRINT_TCL         = $(TOP_FLOW_DIR)/pins.tcl
+export POST_FLOORPLAN_TCL    = $(TOP_FLOW_DIR)/scan_swap.tcl
+export MACRO_PLACEMENT_TCL   = $(TOP_FLOW_DIR)/macros.tcl
+export TAPCELL_TCL           = $(TOP_FLOW_DIR)/taps.tcl
+export PDN_TCL               = $(TOP_FLOW_DIR)/pdn.tcl
+
+# ------------------------------------------------------------------------------
+# Layers
+# ------------------------------------------------------------------------------
+export MIN_ROUTING_LAYER     = M2
+export MAX_ROUTING_LAYER     = M7
+export MIN_CLK_ROUTING_LAYER = M4
+
+# ------------------------------------------------------------------------------
+# Placement
+# ------------------------------------------------------------------------------
+export PLACE_DENSITY         = 0.60
+export POST_GLOBAL_PLACE_TCL = $(TOP_FLOW_DIR)/scan_stitch.tcl
+
+# ------------------------------------------------------------------------------
+# Clock tree and repair
+# ------------------------------------------------------------------------------
+export HOLD_SLACK_MARGIN   = 10
+export SKIP_REPORT_METRICS = 1

@@ -1,0 +1,62 @@
+# ==============================================================================
+# config.mk : layout settings for the vxu_tile partition
+# ==============================================================================
+
+TILE_FLOW_DIR := $(abspath $(dir $(lastword $(MAKEFILE_LIST))))
+PROJECT_DIR   := $(abspath $(TILE_FLOW_DIR)/../..)
+
+# ------------------------------------------------------------------------------
+# Design
+# ------------------------------------------------------------------------------
+export PLATFORM        = asap7
+export DESIGN_NAME     = vxu_tile
+export DESIGN_NICKNAME = vxu_tile
+
+export SYNTH_NETLIST_FILES ?= $(PROJECT_DIR)/build/vxu_tile/synth/synth.v
+export SDC_FILE            ?= $(PROJECT_DIR)/constraints/vxu_tile_func.sdc
+
+# ------------------------------------------------------------------------------
+# Libraries and corners
+# ------------------------------------------------------------------------------
+export ASAP7_USE_VT   = RVT LVT SLVT
+export CORNER         = WC
+export CORNERS        = slow fast
+export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES)
+export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES)
+
+# The platform assigns this list after the design settings are read, so only an
+# override keeps DFFHQx4 out. It has no scan twin.
+override DONT_USE_CELLS = *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*
+export DONT_USE_CELLS
+
+# ------------------------------------------------------------------------------
+# Floorplan
+# ------------------------------------------------------------------------------
+# 160.0 um wide and 144 rows of 0.27 um, with the core filling the die. The
+# height gives 60% utilization at the first placement.
+export DIE_AREA  = 0 0 160.0 38.88
+export CORE_AREA = 0 0 160.0 38.88
+
+export FOOTPRINT_TCL      = $(TILE_FLOW_DIR)/pins.tcl
+export POST_FLOORPLAN_TCL = $(TILE_FLOW_DIR)/scan_swap.tcl
+export TAPCELL_TCL        = $(TILE_FLOW_DIR)/taps.tcl
+export PDN_TCL            = $(TILE_FLOW_DIR)/pdn.tcl
+
+# ------------------------------------------------------------------------------
+# Layers
+# ------------------------------------------------------------------------------
+export MIN_ROUTING_LAYER     = M2
+export MAX_ROUTING_LAYER     = M6
+export MIN_CLK_ROUTING_LAYER = M4
+
+# ------------------------------------------------------------------------------
+# Placement
+# ------------------------------------------------------------------------------
+export PLACE_DENSITY         = 0.66
+export POST_GLOBAL_PLACE_TCL = $(TILE_FLOW_DIR)/scan_stitch.tcl
+
+# ------------------------------------------------------------------------------
+# Clock tree and repair
+# ------------------------------------------------------------------------------
+export HOLD_SLACK_MARGIN = 10
+export SKIP_REPORT_METRICS = 1

@@ -1,0 +1,7 @@
+# ==============================================================================
+# straps.tcl : tile strap sizes for the grid and the pins
+# ==============================================================================
+
+# Each set holds one VDD and one VSS strap. Values in um.
+set ::straps(M5) {width 0.120 spacing 0.072 pitch 5.400 offset 1.200}
+set ::straps(M6) {width 0.288 spacing 0.096 pitch 5.400 offset 1.600}
