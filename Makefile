@@ -191,3 +191,5 @@ check-floorplan-bad:
 	done; echo "check_floorplan refused the bad floorplan"
 
 FORCE:
+
+include ci.mk

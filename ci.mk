@@ -1,0 +1,48 @@
+# ==============================================================================
+# ci.mk : checks run on every landing
+# ==============================================================================
+
+CI_DIR   := build/ci
+CI_CORES ?= 8
+SIGNOFF  ?= signoff
+
+.PHONY: ci-bench-tile ci-bench-top ci-place ci-place-bad ci-equivalence
+.PHONY: ci-early-tile ci-early-top
+
+ci: ci-bench-tile ci-bench-top ci-place ci-place-bad ci-equivalence ci-early-tile ci-early-top
+
+# ------------------------------------------------------------------------------
+# Testbench, design files and mutants at both levels
+# ------------------------------------------------------------------------------
+ci-bench-tile:
+	$(SIGNOFF) run signoff/vxu_tile.toml --only lock,design,bench,mutants -j $(CI_CORES) --out $(CI_DIR)/bench_tile
+
+ci-bench-top:
+	$(SIGNOFF) run signoff/vxu.toml --only lock,design,bench,mutants -j $(CI_CORES) --out $(CI_DIR)/bench_top
+
+# ------------------------------------------------------------------------------
+# Tile through placement
+# ------------------------------------------------------------------------------
+ci-place: place-tile
+	scripts/place_checks.sh $(TILE)/place/vxu_tile_3_place.def $(TILE_SDC) $(CI_DIR)/place_checks.log
+
+# The same checks must reject a clock-only SDC and one naming a missing port
+ci-place-bad: ci-place
+	! scripts/place_checks.sh $(TILE)/place/vxu_tile_3_place.def tests/cases/place_checks/clock_only.sdc $(CI_DIR)/place_checks_clock_only.log
+	! scripts/place_checks.sh $(TILE)/place/vxu_tile_3_place.def tests/cases/place_checks/unmatched.sdc $(CI_DIR)/place_checks_unmatched.log
+
+# ------------------------------------------------------------------------------
+# Placed tile netlist against the RTL
+# ------------------------------------------------------------------------------
+ci-equivalence: ci-place
+	tools/placed_netlist.sh $(TILE_RESULTS)/3_place.odb $(CI_DIR)/placed/vxu_tile.v
+	tools/eqcheck.sh vxu_tile $(CI_DIR)/placed/vxu_tile.v $(CI_DIR)/equivalence_tile
+
+# ------------------------------------------------------------------------------
+# Constraints and taps before routing
+# ------------------------------------------------------------------------------
+ci-early-tile: ci-place
+	$(SIGNOFF) run signoff/vxu_tile.toml --early $(TILE)/place/vxu_tile_3_place.def -j $(CI_CORES) --out $(CI_DIR)/early_tile
+
+ci-early-top: synth-top
+	$(SIGNOFF) run signoff/vxu.toml --early $(TOP)/synth/synth.v -j $(CI_CORES) --out $(CI_DIR)/early_top
