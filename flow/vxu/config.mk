@@ -65,7 +65,39 @@ export PLACE_DENSITY         = 0.60
 export POST_GLOBAL_PLACE_TCL = $(TOP_FLOW_DIR)/scan_stitch.tcl
 
 # ------------------------------------------------------------------------------
-# Clock tree and repair
+# Wire estimates
 # ------------------------------------------------------------------------------
+export LAYER_PARASITICS_FILE = $(TOP_FLOW_DIR)/set_rc.tcl
+override SET_RC_TCL          = $(TOP_FLOW_DIR)/set_rc.tcl
+export SET_RC_TCL
+
+# ------------------------------------------------------------------------------
+# Clock tree
+# ------------------------------------------------------------------------------
+# The tree reaches the tiles' clock pins in the control channels and the
+# top's own registers in the strip, the columns and the channels. The tiles'
+# views carry their internal insertion, which the tree builder balances
+# against the top's registers. Buffers as in the tile.
+export CTS_BUF_LIST         = BUFx16f_ASAP7_75t_L BUFx12_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx4_ASAP7_75t_L
+export CTS_BUF_DISTANCE     = 60
+export CTS_CLUSTER_SIZE     = 32
+export CTS_CLUSTER_DIAMETER = 25
+export CTS_MAX_SKEW         = 40
+export CTS_MAX_SLEW         = 55
+export CTS_MAX_SINK_SLEW    = 75
+
+# ------------------------------------------------------------------------------
+# Repair
+# ------------------------------------------------------------------------------
+export SKIP_CTS_REPAIR_TIMING = 1
+export POST_CTS_TCL           = $(PROJECT_DIR)/flow/vxu_tile/post_cts.tcl
+export CONSTRAINTS_SDC        = $(SDC_FILE)
+
+export SETUP_SLACK_MARGIN  = 10
 export HOLD_SLACK_MARGIN   = 10
 export SKIP_REPORT_METRICS = 1
+
+# ------------------------------------------------------------------------------
+# GDS
+# ------------------------------------------------------------------------------
+export ADDITIONAL_GDS = $(PROJECT_DIR)/build/vxu_tile/final.gds

@@ -56,7 +56,39 @@ export PLACE_DENSITY         = 0.66
 export POST_GLOBAL_PLACE_TCL = $(TILE_FLOW_DIR)/scan_stitch.tcl
 
 # ------------------------------------------------------------------------------
-# Clock tree and repair
+# Wire estimates
 # ------------------------------------------------------------------------------
-export HOLD_SLACK_MARGIN = 10
+export LAYER_PARASITICS_FILE = $(TILE_FLOW_DIR)/set_rc.tcl
+override SET_RC_TCL          = $(TILE_FLOW_DIR)/set_rc.tcl
+export SET_RC_TCL
+
+# ------------------------------------------------------------------------------
+# Clock tree
+# ------------------------------------------------------------------------------
+# The clock enters at the centre of the control edge. The tile is 160 um wide,
+# so two buffer spans reach either end. The tree is built of LVT buffers at a
+# slew of 55 ps at SS (about 40 ps at TT, against the limit of 60), because
+# the library's own aim of 37.5 ps gave seven levels and 300 ps of insertion
+# against the 220 ps budget. Skew is bounded well inside the 45 ps that port
+# registers may lie from the mean.
+export CTS_BUF_LIST         = BUFx16f_ASAP7_75t_L BUFx12_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx4_ASAP7_75t_L
+export CTS_BUF_DISTANCE     = 60
+export CTS_CLUSTER_SIZE     = 32
+export CTS_CLUSTER_DIAMETER = 25
+export CTS_MAX_SKEW         = 30
+export CTS_MAX_SLEW         = 55
+export CTS_MAX_SINK_SLEW    = 75
+
+# ------------------------------------------------------------------------------
+# Repair
+# ------------------------------------------------------------------------------
+export SKIP_CTS_REPAIR_TIMING = 1
+export POST_CTS_TCL           = $(TILE_FLOW_DIR)/post_cts.tcl
+export CONSTRAINTS_SDC        = $(SDC_FILE)
+
+# A hold margin of 20 ps took 3,371 hold buffers, most of them on the scan
+# chains, and left global routing one track short. 10 ps gave 2.7 ps of hold
+# at FF in sign-off with no overflow.
+export SETUP_SLACK_MARGIN  = 10
+export HOLD_SLACK_MARGIN   = 10
 export SKIP_REPORT_METRICS = 1

@@ -3,14 +3,15 @@
 # ==============================================================================
 
 # Returns 1 where a pin centred at coord on layer would touch a strap set of
-# ::straps, keeping clearance um of metal between them.
+# ::straps, keeping clearance um of metal between them. The grid places the
+# centre of a set's first strap at the offset.
 proc strap_blocked { layer coord clearance } {
   if { ![info exists ::straps($layer)] } {
     return 0
   }
   dict with ::straps($layer) {
     set set_width [expr { 2 * $width + $spacing }]
-    set phase [expr { fmod($coord - $offset + 1000 * $pitch, $pitch) }]
+    set phase [expr { fmod($coord - $offset + $width / 2.0 + 1000 * $pitch, $pitch) }]
   }
   return [expr { $phase > -$clearance && $phase < $set_width + $clearance
                  || $phase > $pitch - $clearance }]
@@ -56,7 +57,7 @@ proc place_edge_column { order edge_x start end } {
   set upward [expr { $end > $start }]
   set low    [expr { min($start, $end) - 1.0 }]
   set high   [expr { max($start, $end) + 1.0 }]
-  foreach layer {M4 M6} pitch {0.048 0.064} clearance {0 0.06} {
+  foreach layer {M4 M6} pitch {0.048 0.064} clearance {0 0.1} {
     set tracks($layer) [track_positions $layer y $low $high $clearance]
     if { !$upward } {
       set tracks($layer) [lreverse $tracks($layer)]

@@ -199,9 +199,27 @@ proc connect_chain_end { port_name net } {
   } else {
     set dead $old
     $port disconnect
-    $port connect $net
+    $port connect [port_buffer $port $net]
   }
   remove_dead_drivers $dead
+}
+
+# A port that was tied off before stitching got no buffer from the port
+# buffering, and every switching port needs one. Returns the net between the
+# new buffer and the port. The buffer starts at the port and is legalized
+# with the other cells.
+proc port_buffer { port net } {
+  set block  [ord::get_db_block]
+  set master [[ord::get_db] findMaster BUFx4_ASAP7_75t_R]
+  set stem   [regsub -all {[^A-Za-z0-9]+} [$port getName] _]
+  set buffer [odb::dbInst_create $block $master "${stem}buffer"]
+  set output [odb::dbNet_create $block "${stem}buffered"]
+  [$buffer findITerm A] connect $net
+  [$buffer findITerm Y] connect $output
+  set box [$port getBBox]
+  $buffer setLocation [$box xMin] [$box yMin]
+  $buffer setPlacementStatus PLACED
+  return $output
 }
 
 proc stitch_chain { in_port out_port flops } {

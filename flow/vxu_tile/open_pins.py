@@ -1,0 +1,82 @@
+#!/usr/bin/env python3
+# ==============================================================================
+# open_pins.py : clears the tile abstract's obstructions over its pins
+# ==============================================================================
+"""The abstract's obstructions are the tile's shapes grown until they merge,
+and along the edges they swallow the signal pins, which the top's router then
+cannot reach. Each signal pin, widened across the edge by the clearance, is
+cut out of the obstructions on its layer. The file is rewritten in place."""
+
+import re
+import sys
+
+CLEARANCE = 0.05
+
+path = sys.argv[1]
+text = open(path).read()
+
+# Signal pin shapes by layer
+windows = {}
+for name, body in re.findall(r"\n  PIN (\S+)\n(.*?)\n  END \1", text, re.S):
+    if "USE POWER" in body or "USE GROUND" in body:
+        continue
+    layer = None
+    for line in body.splitlines():
+        found = re.match(r"\s*LAYER (\S+)", line)
+        if found:
+            layer = found.group(1)
+            continue
+        found = re.match(r"\s*RECT\s+(\S+) (\S+) (\S+) (\S+)", line)
+        if found and layer:
+            x0, y0, x1, y1 = map(float, found.groups())
+            if x1 - x0 > y1 - y0:
+                box = (x0, y0 - CLEARANCE, x1, y1 + CLEARANCE)
+            else:
+                box = (x0 - CLEARANCE, y0, x1 + CLEARANCE, y1)
+            windows.setdefault(layer, []).append(box)
+
+
+def subtract(rect, cut):
+    x0, y0, x1, y1 = rect
+    cx0, cy0, cx1, cy1 = cut
+    if cx0 >= x1 or cx1 <= x0 or cy0 >= y1 or cy1 <= y0:
+        return [rect]
+    pieces = []
+    if cy0 > y0:
+        pieces.append((x0, y0, x1, cy0))
+    if cy1 < y1:
+        pieces.append((x0, cy1, x1, y1))
+    low, high = max(y0, cy0), min(y1, cy1)
+    if cx0 > x0:
+        pieces.append((x0, low, cx0, high))
+    if cx1 < x1:
+        pieces.append((cx1, low, x1, high))
+    return pieces
+
+
+start = text.index("\n  OBS\n")
+end = text.index("\n  END\n", start)
+lines = []
+layer = None
+cut_count = 0
+for line in text[start + 1:end].splitlines():
+    found = re.match(r"\s*LAYER (\S+)", line)
+    if found:
+        layer = found.group(1)
+        lines.append(line)
+        continue
+    found = re.match(r"\s*RECT\s+(\S+) (\S+) (\S+) (\S+)", line)
+    if not found or layer not in windows:
+        lines.append(line)
+        continue
+    pieces = [tuple(map(float, found.groups()))]
+    for cut in windows[layer]:
+        pieces = [piece for rect in pieces for piece in subtract(rect, cut)]
+    if len(pieces) != 1 or pieces[0] != tuple(map(float, found.groups())):
+        cut_count += 1
+    for x0, y0, x1, y1 in pieces:
+        if x1 - x0 > 1e-4 and y1 - y0 > 1e-4:
+            lines.append("     RECT  %.4g %.4g %.4g %.4g ;" % (x0, y0, x1, y1))
+
+open(path, "w").write(text[:start + 1] + "\n".join(lines) + text[end:])
+print("open_pins: %d obstructions cut around %d pins" % (cut_count, sum(map(len, windows.values()))))

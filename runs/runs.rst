@@ -1,0 +1,38 @@
+=======================
+Stromatolite-VXU Runs
+=======================
+
+1. Layout runs
+==============
+
+Each layout run of the tile (``vxu_tile``) and the top (``vxu``) is listed
+below. Slack is in ps at SS for setup and at FF for hold. Figures marked
+"est." come from the flow's own estimates at the stage reached, the others
+from ``signoff run --only slack,electrical`` or the full sign-off run. The
+overflow is that of the last global route, the DRC count that of the
+router's checker, and the area the standard-cell area without fill.
+
+===  =====  =================  ==========  =======  =========  ========  =====  ================
+Run  Level  Stage reached      WNS         TNS      Hold       Overflow  DRC    Area (um2)
+===  =====  =================  ==========  =======  =========  ========  =====  ================
+001  tile   clock tree         +30.5 est.  0        +10.0 est. n/a       n/a    3850 (28,177)
+002  tile   detailed route     +18.6 est.  0        +2.8 est.  0         stop   3841
+003  tile   final, GDS         +36.1       0        +2.7       0         1      3840 (28,134)
+004  tile   global route       +20.7 est.  0        +17.1 est. 1         n/a    4008 (30,164)
+005  tile   final, GDS, views  +31.4       0        -0.7       0         0      3843 (27,985)
+006  top    clock tree         +10.5 est.  0        -81.8 est. n/a       n/a    3800 (30,130)
+===  =====  =================  ==========  =======  =========  ========  =====  ================
+
+The cell count, where given, excludes fill and decap cells.
+
+2. Records
+==========
+
+The runs that decided something have a record of their own:
+
+- ``001-tile-cts-depth.rst``: clock tree depth and insertion of the tile
+- ``002-tile-pin-access.rst``: M6 edge pins without router access
+- ``003-tile-first-route.rst``: first routed tile, sign-off slack and port buffers
+- ``004-tile-hold-margin.rst``: hold margin of 20 ps and the overflow it caused
+- ``005-tile-signoff.rst``: routed tile, full sign-off and the hold ECO
+- ``006-top-tile-views.rst``: the top on the routed tile's views, pin access
