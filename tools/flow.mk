@@ -22,12 +22,18 @@ synthesize = tools/synth.sh $(1) $(2)
 # build/LEVEL/flow. The -o flags keep the flow from synthesizing again: the
 # netlist is copied in as the flow's own synthesis result.
 layout_results = $(CURDIR)/build/$(1)/flow/results/asap7/$(1)/base
+layout_logs    = $(CURDIR)/build/$(1)/flow/logs/asap7/$(1)/base
 
 layout = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
   DESIGN_CONFIG=$(CURDIR)/flow/$(1)/config.mk \
   WORK_HOME=$(CURDIR)/build/$(1)/flow \
   SYNTH_NETLIST_FILES=$(abspath $(2)) SDC_FILE=$(abspath $(3)) \
-  OPENROAD_EXE=$(LAYPNR) NUM_CORES=$(NUM_CORES) \
+  OPENROAD_EXE=$(LAYPNR) NUM_CORES=$(NUM_CORES) PRE_CTS_TCL=$(CURDIR)/tools/cts_args.tcl \
   -o $(call layout_results,$(1))/1_2_yosys.v \
   -o $(call layout_results,$(1))/1_2_yosys.sdc \
   $(4)
+
+# $(call no_overflow,LEVEL) stops ahead of detailed routing while the last
+# global route of the level still overflows (the last column of its totals).
+no_overflow = awk '$$1 == "Total" && NF == 9 { total = $$9 } END { exit total != 0 }' \
+  $(call layout_logs,$(1))/5_1_grt.log || { echo "global route of $(1) overflows"; exit 1; }
