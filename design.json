@@ -67,7 +67,8 @@
       "+test=axi_reset",
       "+test=tile_enable",
       "+test=bursts",
-      "+test=special"
+      "+test=special",
+      "+test=chain"
     ]
   },
   "spec": "doc/specification.rst",

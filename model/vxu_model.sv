@@ -45,7 +45,6 @@ module vxu_model
   bit   [31:0]   known_w;
   int            source_e [32];
   int            source_w [32];
-  int            results_landed;
 
   // AXI outputs after the last axi_clk edge. A register read may have two
   // admissible values (see the clock window readings below) and bits that
@@ -69,7 +68,6 @@ module vxu_model
   bit            ar_handshake;
   bit            r_handshake;
   int            axi_resets;
-  int            core_resets;
 
   int            cycle;
 
@@ -169,10 +167,8 @@ module vxu_model
     tile_en        = '0;
     idle_count_en  = 0;
     axi_resets     = 0;
-    core_resets    = 0;
     known_e        = '0;
     known_w        = '0;
-    results_landed = 0;
     for (int h = 0; h < 32; h++) begin
       source_e[h] = NEVER;
       source_w[h] = NEVER;
@@ -475,7 +471,6 @@ module vxu_model
           compute_cut[t][s] = 0;
           load_cut[t][s]    = 0;
         end
-      core_resets++;
     end else if (instr_valid === 1'b1) begin
       // Dispatch with the enables just after this edge
       iclass = instr_data[39:38];
@@ -507,11 +502,10 @@ module vxu_model
     end
 
     // Departing words
-    exp_e_out      = east_history[slot(e - 1)];
-    exp_w_out      = west_history[slot(e - 1)];
-    known_e        = '1;
-    known_w        = '1;
-    results_landed = 0;
+    exp_e_out = east_history[slot(e - 1)];
+    exp_w_out = west_history[slot(e - 1)];
+    known_e   = '1;
+    known_w   = '1;
     for (int h = 0; h < 32; h++) begin
       source_e[h] = NEVER;
       source_w[h] = NEVER;
@@ -522,7 +516,6 @@ module vxu_model
         if (!instr_tiles[slot(n)][lane / 2])
           continue;
         half = 2 * lane + int'(instr_word[slot(n)][37]);
-        results_landed++;
         if (instr_word[slot(n)][36]) begin
           exp_w_out[32 * half +: 32] = instr_result[slot(n)][lane];
           known_w[half]              = instr_known[slot(n)][lane];

@@ -135,7 +135,6 @@ module vxu_tb;
   int           cut_window_reads;
   int           full_window_reads;
   longint       unjudged_results;
-  int           measured_edges;
   int           first_result_edge;
   int           latency;
   stream_mode_t stream_mode;
@@ -481,8 +480,6 @@ module vxu_tb;
         check_half(0, h);
         check_half(1, h);
       end
-      if (measuring)
-        measured_edges++;
     end
     check_axi();
   endtask
@@ -843,14 +840,20 @@ module vxu_tb;
       axi_read(ADDR_COEF + 12'(4 * below(32)));
     sweep(8'hff);
 
-    // Load, one instruction after a gap, then nothing until the copy ends
+    // Load, one instruction after a gap, then nothing until the copy ends.
+    // The idle counter shows whether the tile clock ran to the end of the
+    // load window, which outlasts the last entry write.
+    axi_write(ADDR_CTRL, 32'h1);
     for (int gap = 0; gap <= 16; gap++) begin
       rewrite_intercepts();
       cycles(5);
       issue(load_word(8'hff));
       cycles(gap);
       issue(random_compute(8'hff, 50, 100));
-      cycles(50);
+      cycles(22 - gap);
+      axi_read(ADDR_STATUS);
+      cycles(30);
+      axi_read(ADDR_IDLE + 12'(4 * (gap % 8)));
       sweep(8'hff);
     end
 
@@ -1582,7 +1585,6 @@ module vxu_tb;
     cut_window_reads  = 0;
     full_window_reads = 0;
     unjudged_results  = 0;
-    measured_edges    = 0;
     first_result_edge = NEVER;
     latency           = 0;
     stream_mode       = STREAM_RANDOM;
