@@ -308,3 +308,4 @@ check-floorplan-bad:
 FORCE:
 
 include ci.mk
+include scripts/own_checks.mk

@@ -1,0 +1,108 @@
+# ==============================================================================
+# own_checks.mk : project checks beside sign-off
+# ==============================================================================
+
+OWN        := build/own
+OWN_PYTHON := /usr/bin/python3
+OWN_BAD    := tests/cases/own
+
+# Routed results from sign-off by default. OWN_STAGE=placed runs scan-shift and
+# vt-share on the placed layouts, and clock-tree and flat-timing as a preview
+# that always fails.
+OWN_STAGE ?= final
+
+# Flat timing reads the hierarchy in OpenSTA
+OWN_TIMER ?= sta
+
+OWN_CHECKS := own-scan-shift own-xcheck own-vt-share own-clock-tree own-flat-timing own-power-ratios own-ir-sum
+
+.PHONY: own-checks own-checks-bad $(OWN_CHECKS) own-scan-shift-tile own-scan-shift-top own-power-runs
+
+# ------------------------------------------------------------------------------
+# All checks
+# ------------------------------------------------------------------------------
+# Every check runs, and the summary fails if any of them failed.
+own-checks:
+	@mkdir -p $(OWN); failed=0; : > $(OWN)/summary.txt; \
+	for check in $(OWN_CHECKS); do \
+	  if $(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) $$check; then echo "pass  $$check" >> $(OWN)/summary.txt; \
+	  else echo "FAIL  $$check" >> $(OWN)/summary.txt; failed=1; fi; \
+	done; cat $(OWN)/summary.txt; exit $$failed
+
+# ------------------------------------------------------------------------------
+# Scan shift through every chain
+# ------------------------------------------------------------------------------
+own-scan-shift: own-scan-shift-tile own-scan-shift-top
+
+own-scan-shift-tile:
+	$(OWN_PYTHON) scripts/own/scan_shift.py --level tile --stage $(OWN_STAGE)
+
+own-scan-shift-top:
+	$(OWN_PYTHON) scripts/own/scan_shift.py --level top --stage $(OWN_STAGE)
+
+# ------------------------------------------------------------------------------
+# Four-state runs after reset
+# ------------------------------------------------------------------------------
+own-xcheck:
+	tools/xcheck.sh
+
+# ------------------------------------------------------------------------------
+# Threshold flavour shares
+# ------------------------------------------------------------------------------
+own-vt-share:
+	$(OWN_PYTHON) scripts/own/vt_share.py --stage $(OWN_STAGE)
+
+# ------------------------------------------------------------------------------
+# Flat clock tree and timing
+# ------------------------------------------------------------------------------
+own-clock-tree:
+	$(OWN_PYTHON) scripts/own/flat.py clock-tree --stage $(OWN_STAGE) --timer $(OWN_TIMER)
+
+own-flat-timing:
+	$(OWN_PYTHON) scripts/own/flat.py timing --stage $(OWN_STAGE) --timer $(OWN_TIMER)
+
+# ------------------------------------------------------------------------------
+# Power ratios and summed drop
+# ------------------------------------------------------------------------------
+# Sign-off's power check measures the idle and two-tile runs on the final
+# netlist. The configurations need the workload entry of [vars] for this.
+OWN_WORKLOADS := idle two_tile
+
+own-power-runs:
+	$(foreach workload,$(OWN_WORKLOADS),\
+	  signoff run signoff/vxu_tile.toml --only power -D workload=test=$(workload) \
+	    --out $(OWN)/power/vxu_tile_$(workload) ; \
+	  signoff run signoff/vxu.toml --only power -D workload=test=$(workload) \
+	    --out $(OWN)/power/vxu_$(workload) ;) true
+
+own-power-ratios:
+	$(OWN_PYTHON) scripts/own/power_ratios.py
+
+own-ir-sum:
+	$(OWN_PYTHON) scripts/own/ir_sum.py
+
+# ------------------------------------------------------------------------------
+# Bad inputs
+# ------------------------------------------------------------------------------
+# Each check must refuse its bad input. The target fails if one accepts it.
+own-checks-bad:
+	@mkdir -p $(OWN)/bad; accepted=0; \
+	expect_fail() { \
+	  name=$$1; shift; \
+	  if "$$@" > $(OWN)/bad/$$name.txt 2>&1; then echo "ACCEPTED  $$name"; accepted=1; \
+	  else echo "refused   $$name: $$(grep -m1 '^FAIL' $(OWN)/bad/$$name.txt)"; fi; \
+	}; \
+	expect_fail scan-shift $(OWN_PYTHON) scripts/own/scan_shift.py --level tile --out $(OWN)/bad/scan \
+	  --tile-netlist $(OWN_BAD)/scan_shift/vxu_tile_se_low.v; \
+	mkdir -p $(OWN)/bad/xcheck && cp rtl/vxu_regfile.sv $(OWN)/bad/xcheck/vxu_regfile.sv && \
+	  patch -s $(OWN)/bad/xcheck/vxu_regfile.sv $(OWN_BAD)/xcheck/bresp_no_reset.patch \
+	  || { echo "the xcheck fault no longer applies to the RTL"; accepted=1; }; \
+	expect_fail xcheck tools/xcheck.sh --out $(OWN)/bad/xcheck/runs \
+	  --replace rtl/vxu_regfile.sv=$(OWN)/bad/xcheck/vxu_regfile.sv axi; \
+	expect_fail vt-share $(OWN_PYTHON) scripts/own/vt_share.py --level tile --def $(OWN_BAD)/vt_share/slvt_heavy.def; \
+	expect_fail clock-tree $(OWN_PYTHON) scripts/own/flat.py clock-tree --results $(OWN_BAD)/clock_tree; \
+	expect_fail flat-timing $(OWN_PYTHON) scripts/own/flat.py timing --results $(OWN_BAD)/flat_timing; \
+	expect_fail power-ratios $(OWN_PYTHON) scripts/own/power_ratios.py --dir $(OWN_BAD)/power_ratios; \
+	expect_fail ir-sum $(OWN_PYTHON) scripts/own/ir_sum.py --top-report $(OWN_BAD)/ir_sum/top_report.json \
+	  --tile-report $(OWN_BAD)/ir_sum/tile_report.json; \
+	exit $$accepted
