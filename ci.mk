@@ -10,6 +10,7 @@ SIGNOFF  ?= signoff
 .PHONY: ci-early-tile ci-early-top
 
 ci: ci-bench-tile ci-bench-top ci-place ci-place-bad ci-equivalence ci-early-tile ci-early-top
+ci: own-xcheck own-checks-bad
 
 # ------------------------------------------------------------------------------
 # Testbench, design files and mutants at both levels
