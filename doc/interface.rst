@@ -669,7 +669,8 @@ Each tile has one clock gate at the top. The tile's clock runs at edge
 A core reset ends every window: when ``rst_n`` is sampled low at edges
 ``r`` to ``r+k-1``, windows of instructions and loads sampled before ``r``
 give no edge after ``r+1``. A core reset also frees the load sequencer, so a
-load sampled at ``r+k`` is accepted.
+load sampled at ``r+k`` is accepted, and ``STATUS[8]`` and every
+``IDLE_COUNT`` read 0 from handshake edge ``r+1`` until the reset ends.
 
 ``IDLE_COUNT[t]`` increases by one at each edge ``e`` at which tile ``t``'s
 clock does not run and ``IDLE_COUNT_EN`` holds 1 just before ``e``.
