@@ -721,6 +721,11 @@ module vxu_tb;
     for (int t = 0; t < TILES; t++)
       axi_read(ADDR_IDLE + 12'(4 * t));
     axi_read(ADDR_STATUS);
+
+    // Idle counters past bit 15
+    cycles(31700);
+    for (int t = 0; t < TILES; t++)
+      axi_read(ADDR_IDLE + 12'(4 * t));
   endtask
 
   // --------------------------------------------------------------------------
@@ -957,6 +962,7 @@ module vxu_tb;
     axi_read(ADDR_CTRL);
     axi_write(ADDR_CTRL, 32'h0, 4'b0001);
     axi_read(ADDR_CTRL);
+    strobe_sweep();
 
     // Low address bits are ignored
     axi_write(ADDR_TILE_EN + 12'd3, 32'h3c);
@@ -1526,6 +1532,8 @@ module vxu_tb;
       end
       vector(raw_instr(OP_FMA, 1, F_FP32), x, y, c);
     end
+
+    run_corners();
   endtask
 
   // --------------------------------------------------------------------------
@@ -1563,6 +1571,8 @@ module vxu_tb;
       vector(word, x, y, c);
     end
   endtask
+
+  `include "vxu_tb_corners.svh"
 
   // --------------------------------------------------------------------------
   // Main
