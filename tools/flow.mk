@@ -20,11 +20,13 @@ synthesize = tools/synth.sh $(1) $(2)
 # ------------------------------------------------------------------------------
 # $(call layout,LEVEL,NETLIST,SDC,TARGETS) runs the flow of one level in
 # build/LEVEL/flow. The -o flags keep the flow from synthesizing again: the
-# netlist is copied in as the flow's own synthesis result.
+# netlist is copied in as the flow's own synthesis result. The flow runs one
+# stage at a time even under make -j: its stage results have no rules of
+# their own, and a parallel make asks for them (seen in the clean-checkout run).
 layout_results = $(CURDIR)/build/$(1)/flow/results/asap7/$(1)/base
 layout_logs    = $(CURDIR)/build/$(1)/flow/logs/asap7/$(1)/base
 
-layout = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
+layout = $(MAKE) -j1 --no-print-directory -f $(FLOW_HOME)/Makefile \
   DESIGN_CONFIG=$(CURDIR)/flow/$(1)/config.mk \
   WORK_HOME=$(CURDIR)/build/$(1)/flow \
   SYNTH_NETLIST_FILES=$(abspath $(2)) SDC_FILE=$(abspath $(3)) \
