@@ -34,3 +34,6 @@ foreach flops [split_even [by_x $core_flops] 8] {
   incr chain
 }
 stitch_chain {scan_in[40]} {scan_out[40]} [u_turn_order $axi_flops $band]
+
+# Port buffers added by the stitch join the supply nets
+global_connect

@@ -14,3 +14,6 @@ foreach flops [split_even [by_x [scan_flops]] 4] {
   stitch_chain "scan_in\[$chain\]" "scan_out\[$chain\]" [u_turn_order $flops $band]
   incr chain
 }
+
+# Port buffers added by the stitch join the supply nets
+global_connect
