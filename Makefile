@@ -26,8 +26,12 @@ SYNTH_FILES := tools/synth.sh tools/synth.tcl
 # Placement is reported as first placed, then after the flow's timing repair
 PLACE_STAGES := 3_place 3_6_place_repair_timing
 
-TILE_FLOW := $(wildcard flow/vxu_tile/*.tcl) flow/vxu_tile/config.mk tools/flow.mk
-TOP_FLOW  := $(wildcard flow/vxu/*.tcl) flow/vxu/config.mk $(TILE_FLOW)
+# The ECO and the views come after the routed layout and are left out here,
+# so that a change to them reruns only their own stage.
+TILE_LATE := flow/vxu_tile/eco.tcl flow/vxu_tile/abstract.tcl flow/vxu_tile/open_pins.py
+TILE_FLOW := $(filter-out $(TILE_LATE),$(wildcard flow/vxu_tile/*.tcl)) flow/vxu_tile/config.mk tools/flow.mk
+TOP_LATE  := flow/vxu/clock_arrivals.tcl
+TOP_FLOW  := $(filter-out $(TOP_LATE),$(wildcard flow/vxu/*.tcl)) flow/vxu/config.mk $(TILE_FLOW)
 
 .PHONY: all ci FORCE
 .PHONY: synth-tile floorplan-tile place-tile cts-tile grt-tile route-tile final-tile abstract-tile
@@ -92,18 +96,41 @@ $(TILE)/route.sum: FORCE $(TILE)/grt.sum
 $(TILE)/final.sum: FORCE $(TILE)/route.sum
 	$(call when_changed,$@,$(TILE)/route.sum $(TILE_FLOW),run-final-tile,$(TILE)/final.def $(TILE)/final.gds)
 
-# Hold ends that sign-off of the routed tile found short
-TILE_ECO_HOLD_PINS := g_lane[0].u_lane.east_word_q[11]$$_DFF_P_/D
+# ------------------------------------------------------------------------------
+# Tile ECO
+# ------------------------------------------------------------------------------
+# The ECO pads hold on the routed tile in a flow variant of its own, so the
+# routed layout stays as it was. It picks its ends on sign-off's parasitics of
+# that layout, which are kept beside it, since the next sign-off overwrites them.
+TILE_ECO         := $(TILE)/eco
+TILE_ECO_RESULTS := $(CURDIR)/build/vxu_tile/flow/results/asap7/vxu_tile/eco
+TILE_ECO_SPEF    := $(TILE_ECO)/spef
+TILE_ECO_MARGIN  ?= 6
 
-.PHONY: eco-tile
-eco-tile:
-	mkdir -p $(TILE)/eco
-	$(call layout,vxu_tile,$(TILE_NETLIST),$(TILE_SDC),run) RUN_SCRIPT=$(CURDIR)/flow/vxu_tile/eco.tcl \
-	  RUN_LOG_NAME_STEM=6_eco ECO_DEF=$(CURDIR)/$(TILE)/eco/final.def \
-	  ECO_HOLD_PINS='$(TILE_ECO_HOLD_PINS)'
+.PHONY: eco-tile run-eco-tile
+eco-tile: $(TILE)/eco.sum
 
-$(TILE)/abstract.sum: FORCE $(TILE)/final.sum
-	$(call when_changed,$@,$(TILE)/final.sum $(TILE_SDC) $(TILE_FLOW),run-abstract-tile,$(TILE_VIEWS)/vxu_tile.lef)
+$(TILE)/eco.sum: FORCE $(TILE)/final.sum
+	@test -e $(TILE_ECO_SPEF)/FF.spef || { echo "$(TILE_ECO_SPEF) needs SS.spef and FF.spef of a sign-off run on $(TILE)/final.def"; exit 1; }
+	$(call when_changed,$@,$(TILE)/final.sum $(TILE_SDC) $(TILE_FLOW) flow/vxu_tile/eco.tcl $(TILE_ECO_SPEF)/SS.spef $(TILE_ECO_SPEF)/FF.spef,run-eco-tile,$(TILE_ECO)/final.def $(TILE_ECO)/final.gds)
+
+# Keeps sign-off's parasitics of the routed tile for the ECO
+.PHONY: eco-tile-spef
+eco-tile-spef:
+	mkdir -p $(TILE_ECO_SPEF)
+	cp build/signoff/vxu_tile/parasitics/SS.spef build/signoff/vxu_tile/parasitics/FF.spef $(TILE_ECO_SPEF)/
+
+run-eco-tile:
+	rm -rf $(TILE_ECO_RESULTS) && mkdir -p $(TILE_ECO_RESULTS) $(TILE_ECO)
+	$(call layout,vxu_tile,$(TILE_NETLIST),$(TILE_SDC),run) FLOW_VARIANT=eco \
+	  RUN_SCRIPT=$(CURDIR)/flow/vxu_tile/eco.tcl RUN_LOG_NAME_STEM=6_eco \
+	  ECO_BASE_DIR=$(TILE_RESULTS) ECO_SPEF_DIR=$(CURDIR)/$(TILE_ECO_SPEF) ECO_HOLD_MARGIN=$(TILE_ECO_MARGIN)
+	$(call layout,vxu_tile,$(TILE_NETLIST),$(TILE_SDC),do-gds) FLOW_VARIANT=eco
+	cp $(TILE_ECO_RESULTS)/6_final.def $(TILE_ECO)/final.def
+	cp $(TILE_ECO_RESULTS)/6_final.gds $(TILE_ECO)/final.gds
+
+$(TILE)/abstract.sum: FORCE $(TILE)/eco.sum
+	$(call when_changed,$@,$(TILE)/eco.sum $(TILE_SDC) $(TILE_FLOW) $(TILE_LATE),run-abstract-tile,$(TILE_VIEWS)/vxu_tile.lef)
 
 .PHONY: run-synth-tile run-floorplan-tile run-place-tile run-abstract-tile
 .PHONY: run-cts-tile run-grt-tile run-route-tile run-final-tile
@@ -150,15 +177,15 @@ run-final-tile:
 	$(call report_stage,vxu_tile,$(TILE_NETLIST),$(TILE_SDC),6_final,extracted)
 
 # Each corner's view is written by a run of its own, so that no corner's
-# delays leak into another's view.
+# delays leak into another's view. The views follow the ECO layout.
 run-abstract-tile: $(TILE)/abstract.sdc
 	mkdir -p $(TILE_VIEWS)
 	$(foreach corner,$(TILE_CORNERS),\
-	  $(call layout,vxu_tile,$(TILE_NETLIST),$(TILE_SDC),run) \
+	  $(call layout,vxu_tile,$(TILE_NETLIST),$(TILE_SDC),run) FLOW_VARIANT=eco \
 	    RUN_SCRIPT=$(CURDIR)/flow/vxu_tile/abstract.tcl RUN_LOG_NAME_STEM=abstract_$(corner) \
 	    ABSTRACT_CORNER=$(corner) ABSTRACT_SDC=$(CURDIR)/$(TILE)/abstract.sdc \
 	    ABSTRACT_STAGE=6_final VIEWS_DIR=$(CURDIR)/$(TILE_VIEWS) &&) true
-	$(PYTHON) flow/vxu_tile/open_pins.py $(TILE_VIEWS)/vxu_tile.lef
+	$(PYTHON) flow/vxu_tile/open_pins.py $(TILE_VIEWS)/vxu_tile.lef $(TILE_VIEWS)/vxu_tile_edge_wires.tsv
 
 # The views are timed without the driving cell, which would otherwise be
 # counted into every arc from an input.
@@ -197,7 +224,7 @@ $(TOP)/route.sum: FORCE $(TOP)/grt.sum
 	$(call when_changed,$@,$(TOP)/grt.sum $(TOP_FLOW),run-route-top,$(TOP_RESULTS)/5_route.odb)
 
 $(TOP)/final.sum: FORCE $(TOP)/route.sum
-	$(call when_changed,$@,$(TOP)/route.sum $(TOP_FLOW) $(TILE)/final.gds,run-final-top,$(TOP)/final.def $(TOP)/final.gds)
+	$(call when_changed,$@,$(TOP)/route.sum $(TOP_FLOW) $(TILE_ECO)/final.gds,run-final-top,$(TOP)/final.def $(TOP)/final.gds)
 
 .PHONY: run-synth-top run-floorplan-top run-place-top
 .PHONY: run-cts-top run-grt-top run-route-top run-final-top
@@ -255,6 +282,18 @@ report_stage = mkdir -p $(CURDIR)/build/$(1)/reports && \
     REPORT_FILE=$(CURDIR)/build/$(1)/reports/$(4).rpt && \
   cp $(call layout_logs,$(1))/report_$(4).log $(CURDIR)/build/$(1)/reports/$(4).log
 
+# Clock arrival by register group of a saved top stage, at both corners
+CLOCK_STAGE ?= 6_final
+
+.PHONY: clock-report-top
+clock-report-top:
+	mkdir -p $(TOP)/reports
+	$(call layout,vxu,$(TOP_NETLIST),$(TOP_SDC),run) RUN_SCRIPT=$(CURDIR)/flow/vxu/clock_arrivals.tcl \
+	  RUN_LOG_NAME_STEM=clock_$(CLOCK_STAGE) REPORT_STAGE=$(CLOCK_STAGE) \
+	  REPORT_SDC=$(if $(filter 6_final,$(CLOCK_STAGE)),6_final.sdc,$(CLOCK_STAGE).sdc) \
+	  REPORT_FILE=$(CURDIR)/$(TOP)/reports/clock_$(CLOCK_STAGE).rpt
+	cat $(TOP)/reports/clock_$(CLOCK_STAGE).rpt
+
 # ------------------------------------------------------------------------------
 # Pictures
 # ------------------------------------------------------------------------------
@@ -266,15 +305,15 @@ picture = QT_QPA_PLATFORM=offscreen $(call layout,$(1),$(2),$(3),run) \
   PLACE_IMAGE=$(CURDIR)/$(4).png IMAGE_RESOLUTION=$(5)
 
 # Routed layouts, drawn into runs/ at a size that keeps each picture small.
-# Each draws the level's last final.def, so run final-tile or final-top first.
+# The tile is drawn after its ECO, the top from its last final.def.
 .PHONY: picture-tile picture-top
 
 picture-tile:
-	$(call picture,vxu_tile,$(TILE_NETLIST),$(TILE_SDC),$(TILE)/final,0.25)
-	cp $(TILE)/final.png runs/vxu_tile.png
+	$(call picture,vxu_tile,$(TILE_NETLIST),$(TILE_SDC),$(TILE_ECO)/final,0.25)
+	cp $(TILE_ECO)/final.png runs/vxu_tile.png
 
 picture-top:
-	$(call picture,vxu,$(TOP_NETLIST),$(TOP_SDC),$(TOP)/final,0.6)
+	$(call picture,vxu,$(TOP_NETLIST),$(TOP_SDC),$(TOP)/final,0.7)
 	cp $(TOP)/final.png runs/vxu.png
 
 # ------------------------------------------------------------------------------

@@ -21,9 +21,14 @@ Run  Level  Stage reached      WNS         TNS      Hold       Overflow  DRC    
 004  tile   global route       +20.7 est.  0        +17.1 est. 1         n/a    4008 (30,164)
 005  tile   final, GDS, views  +31.4       0        -0.7       0         0      3843 (27,985)
 006  top    clock tree         +10.5 est.  0        -81.8 est. n/a       n/a    3800 (30,130)
+007  tile   ECO, GDS, views    +31.4       0        +6.6       0         0      3822 (27,262)
+008  top    final, GDS         +116.5      0        +6.7       0         0      4926 (36,128)
+009  top    final, GDS         +98.6       0        +5.4       0         0      4883 (35,863)
+010  top    final, GDS         +74.9       0        +8.8       0         0      5001 (37,110)
 ===  =====  =================  ==========  =======  =========  ========  =====  ================
 
-The cell count, where given, excludes fill and decap cells.
+The cell count, where given, excludes fill and decap cells, and from run 007
+on also taps. The top's figures exclude the tiles.
 
 2. Records
 ==========
@@ -36,3 +41,7 @@ The runs that decided something have a record of their own:
 - ``004-tile-hold-margin.rst``: hold margin of 20 ps and the overflow it caused
 - ``005-tile-signoff.rst``: routed tile, full sign-off and the hold ECO
 - ``006-top-tile-views.rst``: the top on the routed tile's views, pin access
+- ``007-tile-eco-hold.rst``: hold ECO of the routed tile, views with wires
+- ``008-top-pin-access.rst``: tile pin access, tile tracks, tree and route of the top
+- ``009-top-column-grid.rst``: drop in the stream columns, the top's clock arrivals
+- ``010-top-pin-cut-short.rst``: LVS short through the pin cut, the last top run

@@ -109,6 +109,20 @@ sources.VSS = [
 ]
 
 # ------------------------------------------------------------------------------
+# Unread inputs
+# ------------------------------------------------------------------------------
+[[allow]]
+what   = "unread_input"
+names  = [
+  "instr_data[40]", "instr_data[41]", "instr_data[42]", "instr_data[43]", "instr_data[44]", "instr_data[45]",
+  "instr_data[46]", "instr_data[47]", "instr_data[48]", "instr_data[49]", "instr_data[50]", "instr_data[51]",
+  "instr_data[52]", "instr_data[53]", "instr_data[54]", "instr_data[55]", "instr_data[56]", "instr_data[57]",
+  "instr_data[58]", "instr_data[59]", "instr_data[60]", "instr_data[61]", "instr_data[62]", "instr_data[63]",
+  "s_axi_awaddr[0]", "s_axi_awaddr[1]", "s_axi_araddr[0]", "s_axi_araddr[1]",
+]
+reason = "bits 63 to 40 of the instruction word are reserved, and AXI4-Lite accesses are word aligned, so address bits 1 and 0 are not decoded"
+
+# ------------------------------------------------------------------------------
 # Scan
 # ------------------------------------------------------------------------------
 [[inserted]]
@@ -123,5 +137,5 @@ reason = "scan flops are swapped in after the floorplan and the chains are stitc
 [[macro]]
 name = "vxu_tile"
 lef  = "build/vxu_tile/views/vxu_tile.lef"
-gds  = "build/vxu_tile/final.gds"
+gds  = "build/vxu_tile/eco/final.gds"
 lib  = { slow = "build/vxu_tile/views/vxu_tile_SS.lib", typical = "build/vxu_tile/views/vxu_tile_TT.lib", fast = "build/vxu_tile/views/vxu_tile_FF.lib" }

@@ -5,10 +5,11 @@
 include = "signoff/vxu_tile.limits.toml"
 design  = "designs/vxu_tile.json"
 
+# The routed tile after its hold ECO (make eco-tile)
 [files]
 synth = "build/vxu_tile/synth/synth.v"
-def   = "build/vxu_tile/final.def"
-gds   = "build/vxu_tile/final.gds"
+def   = "build/vxu_tile/eco/final.def"
+gds   = "build/vxu_tile/eco/final.gds"
 
 # ------------------------------------------------------------------------------
 # Modes

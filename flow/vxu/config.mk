@@ -90,14 +90,14 @@ export CTS_MAX_SINK_SLEW    = 75
 # Repair
 # ------------------------------------------------------------------------------
 export SKIP_CTS_REPAIR_TIMING = 1
-export POST_CTS_TCL           = $(PROJECT_DIR)/flow/vxu_tile/post_cts.tcl
+export POST_CTS_TCL           = $(TOP_FLOW_DIR)/post_cts.tcl
 export CONSTRAINTS_SDC        = $(SDC_FILE)
 
 export SETUP_SLACK_MARGIN  = 10
-export HOLD_SLACK_MARGIN   = 10
+export HOLD_SLACK_MARGIN   = 5
 export SKIP_REPORT_METRICS = 1
 
 # ------------------------------------------------------------------------------
 # GDS
 # ------------------------------------------------------------------------------
-export ADDITIONAL_GDS = $(PROJECT_DIR)/build/vxu_tile/final.gds
+export ADDITIONAL_GDS = $(PROJECT_DIR)/build/vxu_tile/eco/final.gds

@@ -44,6 +44,9 @@ proc um { dbu } {
 # the south strip and the channels, so the stream pins beside the tiles stay
 # clear of them.
 set ::top_straps(M5) {width 0.120 spacing 0.072 pitch 5.400 offset 2.000}
+
+# Extra M5 sets of the west and east columns, from the core's west edge
+set ::column_m5_offsets {0.650 172.520}
 set ::top_straps(M6) {width 0.288 spacing 0.096 pitch 5.400 offset 1.600}
 set ::top_straps(M7) {width 0.544 spacing 0.160 pitch 10.800 offset 3.000}
 set ::top_straps(M8) {width 2.000 spacing 1.800 pitch 7.600 offset 1.000}

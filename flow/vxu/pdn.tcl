@@ -30,6 +30,15 @@ proc strap_set { layer args } {
 
 strap_set M5 -offset [dict get $::top_straps(M5) offset]
 
+# The stream columns have no M6 beside the tiles, so their cells are fed along
+# M5 from the channels only, and the first grid dropped 5.9% there and 14.9% at
+# the north end of the columns. Each column gets four more M5 sets, wider and
+# between the others.
+foreach column_offset $::column_m5_offsets {
+  add_pdn_stripe -grid top -layer M5 -width 0.312 -spacing 0.072 -pitch 2.7 \
+    -offset $column_offset -number_of_straps 4
+}
+
 # M6 sets run only across the south strip and through the middle of each
 # channel, never beside a tile.
 set tile_height [um [[tile_master] getHeight]]

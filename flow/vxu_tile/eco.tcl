@@ -3,20 +3,45 @@
 # ==============================================================================
 
 source $::env(SCRIPTS_DIR)/load.tcl
-load_design 6_final.odb 6_final.sdc
+source $::env(SCRIPTS_DIR)/read_liberty.tcl
+read_db $::env(ECO_BASE_DIR)/6_final.odb
+source $::env(LAYER_PARASITICS_FILE)
+
+set ::clock_tree_built 1
+read_sdc $::env(CONSTRAINTS_SDC)
 set_propagated_clock [all_clocks]
+
+# The flow's own extraction read hold 30 ps worse than sign-off, so the ends
+# are chosen on sign-off's parasitics of the same layout.
+foreach corner $::env(CORNERS) {
+  read_spef -corner $corner $::env(ECO_SPEF_DIR)/[dict get {slow SS fast FF} $corner].spef
+}
+
+# ------------------------------------------------------------------------------
+# Short ends
+# ------------------------------------------------------------------------------
+# Hold inside a tile reads 4 to 6 ps worse in flat timing at the top than in
+# the tile alone, so every end under the margin at the fast corner is padded.
+set margin $::env(ECO_HOLD_MARGIN)
+set short_pins {}
+foreach end [find_timing_paths -path_delay min -corner fast -slack_max $margin \
+               -group_path_count 1000 -endpoint_path_count 1] {
+  set pin [get_full_name [$end pin]]
+  puts [format "Hold end %-60s %6.2f ps" $pin [sta::time_sta_ui [$end slack]]]
+  lappend short_pins $pin
+}
+puts "Hold ends under $margin ps: [llength $short_pins]"
 
 # ------------------------------------------------------------------------------
 # Edits
 # ------------------------------------------------------------------------------
-# Sign-off found these data pins a fraction of a picosecond short of hold at
-# FF. Each gets one buffer in front of it, which costs no setup on these
-# stream input paths.
+# One buffer in front of each short data pin. These are stream input paths
+# with over 200 ps of setup slack at SS.
 remove_fillers
 global_route -start_incremental
 
 set index 0
-foreach pin $::env(ECO_HOLD_PINS) {
+foreach pin $short_pins {
   insert_buffer -buffer_cell BUFx2_ASAP7_75t_R -load_pins [get_pins $pin] \
     -buffer_name eco_hold_$index -net_name eco_hold_net_$index
   incr index
@@ -32,5 +57,16 @@ detailed_route -output_drc $::env(REPORTS_DIR)/6_eco_drc.rpt -verbose 0
 filler_placement $::env(FILL_CELLS)
 global_connect
 
-write_db $::env(RESULTS_DIR)/6_eco.odb
-write_def $::env(ECO_DEF)
+# ------------------------------------------------------------------------------
+# Padded ends
+# ------------------------------------------------------------------------------
+# The new nets have no parasitics here, so these figures are a first check.
+foreach pin $short_pins {
+  report_checks -path_delay min -corner fast -through [get_pins $pin] -format end
+  report_checks -path_delay max -corner slow -through [get_pins $pin] -format end
+}
+
+write_db $::env(RESULTS_DIR)/6_final.odb
+write_def $::env(RESULTS_DIR)/6_final.def
+write_verilog $::env(RESULTS_DIR)/6_final.v
+file copy -force $::env(ECO_BASE_DIR)/6_final.sdc $::env(RESULTS_DIR)/6_final.sdc

@@ -5,17 +5,20 @@
 """The abstract's obstructions are the tile's shapes grown until they merge,
 and along the edges they swallow the signal pins, which the top's router then
 cannot reach. Each signal pin, widened across the edge by the clearance, is
-cut out of the obstructions on its layer. The file is rewritten in place."""
+cut out of the obstructions on its layer. Wires of other nets inside a cut,
+listed in the second file, are put back. The LEF is rewritten in place."""
 
 import re
 import sys
 
-CLEARANCE = 0.05
+# An access wire must keep 0.072 um from an obstruction wider than 0.025 um on
+# M4 and M5 (the kit's spacing table), so the cut leaves 0.08 um beside a pin.
+CLEARANCE = 0.08
 
 path = sys.argv[1]
 text = open(path).read()
 
-# Signal pin shapes by layer
+# Signal pin shapes by layer, each with its net
 windows = {}
 for name, body in re.findall(r"\n  PIN (\S+)\n(.*?)\n  END \1", text, re.S):
     if "USE POWER" in body or "USE GROUND" in body:
@@ -33,7 +36,7 @@ for name, body in re.findall(r"\n  PIN (\S+)\n(.*?)\n  END \1", text, re.S):
                 box = (x0, y0 - CLEARANCE, x1, y1 + CLEARANCE)
             else:
                 box = (x0 - CLEARANCE, y0, x1 + CLEARANCE, y1)
-            windows.setdefault(layer, []).append(box)
+            windows.setdefault(layer, []).append((box, name))
 
 
 def subtract(rect, cut):
@@ -70,13 +73,30 @@ for line in text[start + 1:end].splitlines():
         lines.append(line)
         continue
     pieces = [tuple(map(float, found.groups()))]
-    for cut in windows[layer]:
+    for cut, _ in windows[layer]:
         pieces = [piece for rect in pieces for piece in subtract(rect, cut)]
     if len(pieces) != 1 or pieces[0] != tuple(map(float, found.groups())):
         cut_count += 1
     for x0, y0, x1, y1 in pieces:
         if x1 - x0 > 1e-4 and y1 - y0 > 1e-4:
-            lines.append("     RECT  %.4g %.4g %.4g %.4g ;" % (x0, y0, x1, y1))
+            lines.append("     RECT  %.3f %.3f %.3f %.3f ;" % (x0, y0, x1, y1))
+
+# Other nets' wires inside a cut go back as obstructions. The cut once
+# uncovered a neighbour's wire running inwards beside a pin, and the top's
+# router put an access wire on it (an LVS short at the top).
+given_back = set()
+for line in open(sys.argv[2]):
+    layer, x0, y0, x1, y1, net = line.split()
+    x0, y0, x1, y1 = map(float, (x0, y0, x1, y1))
+    for (cx0, cy0, cx1, cy1), pin_net in windows.get(layer, []):
+        if net == pin_net or cx0 >= x1 or cx1 <= x0 or cy0 >= y1 or cy1 <= y0:
+            continue
+        given_back.add((layer, max(x0, cx0), max(y0, cy0), min(x1, cx1), min(y1, cy1)))
+for layer in sorted({box[0] for box in given_back}):
+    lines.append("    LAYER %s ;" % layer)
+    for _, x0, y0, x1, y1 in sorted(box for box in given_back if box[0] == layer):
+        lines.append("     RECT  %.3f %.3f %.3f %.3f ;" % (x0, y0, x1, y1))
 
 open(path, "w").write(text[:start + 1] + "\n".join(lines) + text[end:])
-print("open_pins: %d obstructions cut around %d pins" % (cut_count, sum(map(len, windows.values()))))
+print("open_pins: %d obstructions cut around %d pins, %d wires of other nets given back"
+      % (cut_count, sum(map(len, windows.values())), len(given_back)))

@@ -1,0 +1,35 @@
+# ==============================================================================
+# post_cts.tcl : top port budgets after the tree, timing repair
+# ==============================================================================
+
+set ::clock_tree_built 1
+read_sdc $::env(CONSTRAINTS_SDC)
+source [file join [file dirname [info script]] .. vxu_tile scan_timing.tcl]
+estimate_parasitics -placement
+
+# ------------------------------------------------------------------------------
+# Hold cells
+# ------------------------------------------------------------------------------
+# The column registers are balanced against the tiles' own flops, about 450 ps
+# from the clock pin at SS. The 5% derates then part the mean register, which
+# the stream inputs count from, and the capturing register by about 45 ps, so
+# every stream input misses hold by 45 ps at FF and 55 ps at SS. Plain
+# buffers give 10 ps each, so the delay cells that the platform bars are
+# freed for hold repair alone.
+set hold_cells [get_lib_cells {HB2xp67_ASAP7_75t_* HB3xp67_ASAP7_75t_* HB4xp67_ASAP7_75t_*}]
+
+# ------------------------------------------------------------------------------
+# Repair
+# ------------------------------------------------------------------------------
+repair_design_helper
+repair_timing_helper -setup
+unset_dont_use $hold_cells
+repair_timing_helper -hold -max_buffer_percent 60
+set_dont_use $hold_cells
+detailed_placement
+check_placement -verbose
+estimate_parasitics -placement
+
+report_worst_slack -max
+report_worst_slack -min
+report_tns
