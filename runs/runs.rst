@@ -12,20 +12,22 @@ from ``signoff run --only slack,electrical`` or the full sign-off run. The
 overflow is that of the last global route, the DRC count that of the
 router's checker, and the area the standard-cell area without fill.
 
-===  =====  =================  ==========  =======  =========  ========  =====  ================
-Run  Level  Stage reached      WNS         TNS      Hold       Overflow  DRC    Area (um2)
-===  =====  =================  ==========  =======  =========  ========  =====  ================
-001  tile   clock tree         +30.5 est.  0        +10.0 est. n/a       n/a    3850 (28,177)
-002  tile   detailed route     +18.6 est.  0        +2.8 est.  0         stop   3841
-003  tile   final, GDS         +36.1       0        +2.7       0         1      3840 (28,134)
-004  tile   global route       +20.7 est.  0        +17.1 est. 1         n/a    4008 (30,164)
-005  tile   final, GDS, views  +31.4       0        -0.7       0         0      3843 (27,985)
-006  top    clock tree         +10.5 est.  0        -81.8 est. n/a       n/a    3800 (30,130)
-007  tile   ECO, GDS, views    +31.4       0        +6.6       0         0      3822 (27,262)
-008  top    final, GDS         +116.5      0        +6.7       0         0      4926 (36,128)
-009  top    final, GDS         +98.6       0        +5.4       0         0      4883 (35,863)
-010  top    final, GDS         +74.9       0        +8.8       0         0      5001 (37,110)
-===  =====  =================  ==========  =======  =========  ========  =====  ================
+===  =====  =================  ==========  =======  ==========  ========  =====  ================
+Run  Level  Stage reached      WNS         TNS      Hold        Overflow  DRC    Area (um2)
+===  =====  =================  ==========  =======  ==========  ========  =====  ================
+000  tile   placement          +36.4 est.  0        +19.0 est.  0 est.    n/a    3761 (26,501)
+000  top    placement          +69.1 est.  0        +18.9 est.  0 est.    n/a    n/a (31,346)
+001  tile   clock tree         +30.5 est.  0        +10.0 est.  n/a       n/a    3850 (28,177)
+002  tile   detailed route     +18.6 est.  0        +2.8 est.   0         stop   3841
+003  tile   final, GDS         +36.1       0        +2.7        0         1      3840 (28,134)
+004  tile   global route       +20.7 est.  0        +17.1 est.  1         n/a    4008 (30,164)
+005  tile   final, GDS, views  +31.4       0        -0.7        0         0      3843 (27,985)
+006  top    clock tree         +10.5 est.  0        -81.8 est.  n/a       n/a    3800 (30,130)
+007  tile   ECO, GDS, views    +31.4       0        +6.6        0         0      3822 (27,262)
+008  top    final, GDS         +116.5      0        +6.7        0         0      4926 (36,128)
+009  top    final, GDS         +98.6       0        +5.4        0         0      4883 (35,863)
+010  top    final, GDS         +74.9       0        +8.8        0         0      5001 (37,110)
+===  =====  =================  ==========  =======  ==========  ========  =====  ================
 
 The cell count, where given, excludes fill and decap cells, and from run 007
 on also taps. The top's figures exclude the tiles.
@@ -35,6 +37,7 @@ on also taps. The top's figures exclude the tiles.
 
 The runs that decided something have a record of their own:
 
+- ``000-trial-placement.rst``: first placement of both levels, worst paths before and after repair
 - ``001-tile-cts-depth.rst``: clock tree depth and insertion of the tile
 - ``002-tile-pin-access.rst``: M6 edge pins without router access
 - ``003-tile-first-route.rst``: first routed tile, sign-off slack and port buffers
