@@ -5,7 +5,7 @@ Stromatolite-VXU Integration Notes
 1. Block
 ========
 
-The VXU is delivered as a hard block of about 185 x 430 um in ASAP7, with
+The VXU is delivered as a hard block of 181.6 x 386.64 um in ASAP7, with
 eight copies of one hardened tile under a top level. It routes signals up to
 M7, and M8 and M9 carry only power. The chip places it 20 times between its
 memory and matrix slices, which abut it on the west and east edges. Its

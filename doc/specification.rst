@@ -293,7 +293,13 @@ sites, a plan value for a flop-heavy datapath whose scan flops take
 0.36 um² each) is 4,240 um² of cells, which needs 7,070 um² of core at 60%.
 With the width held at 160.0 um, so that the feedthrough stays near the
 150 um the specification plans for, the height is 44.2 um, rounded up to
-164 rows (44.28 um). The tile is 160.0 x 44.3 um (7,085 um², 3.6:1).
+164 rows (44.28 um), and this was the planned outline of 160.0 x 44.3 um.
+
+The first placement of the two-ALU tile set the outline that is built. It
+placed 3,761 um² of cells (26,501 cells with scan flops, port buffers and
+taps, an average of 0.142 um²), which needs 6,270 um² of core at 60%. At
+160.0 um wide that is 39.2 um, and 144 rows (38.88 um) give 60.5%. The tile
+is 160.0 x 38.88 um (6,221 um², 4.1:1).
 
 Tile pins face their logic. The west edge carries the eastward words in, the
 westward feedthrough out and the westward results with their write enables,
@@ -315,22 +321,25 @@ between them. The height is built up as follows.
 ==================  =====  ============  ===========
 Region              Count  Height (um)   Total (um)
 ==================  =====  ============  ===========
-Tile                8      44.28         354.24
+Tile                8      38.88         311.04
 Control channel     4      8.10          32.40
 Pair channel        3      5.40          16.20
 South strip         1      27.00         27.00
-Block                                    429.84
+Block                                    386.64
 ==================  =====  ============  ===========
 
-The width is the tile's 160.0 um plus two stream columns of 10.8 um
-(181.6 um) and about 1.7 um of margin on each side, which gives 185.0 um. The
-block is therefore about 185 x 430 um (0.080 mm²). Both channel heights are
+The width is the tile's 160.0 um plus two stream columns of 10.8 um, so the
+block is 181.6 x 386.64 um (0.070 mm²), with the core filling the die. The
+plan's outline of about 185 x 430 um followed from the 44.3 um tile. Each
+tile copy is moved by less than 0.1 um from these spots so that its side
+pins land on the top's routing tracks, and the channels measure 8.04 to
+8.23 um and 5.35 to 5.40 um. Both channel heights are
 within the specification's 10 um. The control channel (30 rows) holds both
 tiles' clock gates, the clock leaf, broadcast taps and repeaters, and the
 pair channel (20 rows) holds branch buffers and repeaters. The south strip
 (100 rows) holds dispatch, the register file, the reset registers, the clock
 entry and scan. Each tile row of the stream columns holds 256 flops and 128
-selects, about 20% of its 10.8 x 50.4 um (estimate), because the column's
+selects, about 20% of its 10.8 x 44.9 um (estimate), because the column's
 width is set by the wires from 256 block pins to 324 tile pins rather than
 by its cells.
 
@@ -369,18 +378,18 @@ counts and the pitch they need are listed below.
    * - Block west, block east
      - 2,048 (256 per tile row)
      - M4, M6
-     - 50.4 per tile row
-     - 0.39 um (8 M4 or 6 M6 tracks)
+     - 45.6 per tile row
+     - 0.36 um (7 M4 or 5 M6 tracks)
    * - Block south
      - 258
      - M5
-     - 185.0
-     - 0.72 um (15 M5 tracks)
+     - 181.6
+     - 0.70 um (14 M5 tracks)
    * - Tile west, tile east
      - 324
      - M4, M6
-     - 44.28
-     - 0.27 um (5.7 M4 or 4.3 M6 tracks)
+     - 38.88
+     - 0.24 um (5 M4 or 3.75 M6 tracks)
    * - Tile control edge
      - about 110
      - M5
@@ -431,8 +440,10 @@ Tile     0.4%       2.5 mV                  M6 pins to rails
 Sum      2.4%       15.1 mV
 =======  =========  ======================  ==================
 
-Full-load power is estimated at 80 to 120 mW at SS, or 1.0 to 1.5 W/mm² over
-the block. At 120 mW each VDD bump feeds about 12 mA over 5,000 um². A
+Full-load power was estimated at 80 to 120 mW at SS, or 1.1 to 1.7 W/mm² over
+the built outline. Sign-off measured 13.4 mW for one tile on the sustained
+run (run 007), so the eight tiles take about 107 mW before the top's own
+share. At 120 mW each VDD bump feeds about 12 mA over 5,000 um². A
 first-order estimate treats the bump as a point source feeding a disc of the
 same area (40 um radius) through a sheet of Rs = 1.6 ohm per square (M9
 with a quarter of the layer, M8 taken alike). The drop
