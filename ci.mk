@@ -45,5 +45,8 @@ ci-equivalence: ci-place
 ci-early-tile: ci-place
 	$(SIGNOFF) run signoff/vxu_tile.toml --early $(TILE)/place/vxu_tile_3_place.def -j $(CI_CORES) --out $(CI_DIR)/early_tile
 
-ci-early-top: synth-top
-	$(SIGNOFF) run signoff/vxu.toml --early $(TOP)/synth/synth.v -j $(CI_CORES) --out $(CI_DIR)/early_top
+# The tile's views come only from its routed layout, so the top is
+# synthesized here with the tile as a black box.
+ci-early-top:
+	$(call synthesize,vxu,$(CI_DIR)/synth_top)
+	$(SIGNOFF) run signoff/vxu.toml --early $(CI_DIR)/synth_top/synth.v -j $(CI_CORES) --out $(CI_DIR)/early_top
