@@ -1,6 +1,6 @@
-=================================
+==================================
 000 Trial placement of both levels
-=================================
+==================================
 
 The first full-size netlists were placed on their designed floorplans at
 909 ps with scan flops, clock gates, 5% OCV derates and the uncertainty in

@@ -1,6 +1,6 @@
-===================================
+====================================
 010 Top: a short through the pin cut
-===================================
+====================================
 
 The full sign-off of run 009 failed LVS on one short between two pins of
 tile 6, both on the west edge.
