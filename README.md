@@ -27,7 +27,10 @@ repeated on it. The open items are listed below and in `signoff/pending`.
 
 The figures below come from commit 5fec32f, with the layouts of runs 007
 (tile) and 010 (top). The run table and the record of every deciding run are
-in `runs/runs.rst`.
+in `runs/runs.rst`. The signed-off tile layout was built before commit
+7cbfabb, which connects the scan port buffers to the supplies at stitching
+instead of at a later stage; a tile rebuilt from the current scripts has not
+been signed off again.
 
 ## Targets and measured results
 
