@@ -8,6 +8,10 @@ design  = "design.json"
 # axi_clk comes from the same PLL as clk, aligned with every second clk edge
 related_clocks = [["clk", "axi_clk"]]
 
+# The power runs of the idle and two-tile workloads set this by -D
+[vars]
+workload = "test=workload"
+
 [files]
 synth = "build/vxu/synth/synth.v"
 def   = "build/vxu/final.def"
@@ -61,6 +65,7 @@ output_ns = [0.0, 0.320]
 # two M9 straps of its net, which are fed at the pad's centre line and 6 um to
 # either side of it.
 [power]
+workload = "$workload"
 sources.VDD = [
   ["M9", 12.40, 12.32], ["M9", 12.40, 18.32], ["M9", 12.40, 24.32], ["M9", 20.00, 12.32],
   ["M9", 20.00, 18.32], ["M9", 20.00, 24.32], ["M9", 111.20, 12.32], ["M9", 111.20, 18.32],

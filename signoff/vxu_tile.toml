@@ -6,6 +6,13 @@ include = "signoff/vxu_tile.limits.toml"
 design  = "designs/vxu_tile.json"
 
 # The routed tile after its hold ECO (make eco-tile)
+# The power runs of the idle and two-tile workloads set this by -D
+[vars]
+workload = "test=workload"
+
+[power]
+workload = "$workload"
+
 [files]
 synth = "build/vxu_tile/synth/synth.v"
 def   = "build/vxu_tile/eco/final.def"
