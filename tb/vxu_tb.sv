@@ -1079,6 +1079,19 @@ module vxu_tb;
   endtask
 
   // --------------------------------------------------------------------------
+  // Random traffic to every tile, one instruction a cycle
+  // --------------------------------------------------------------------------
+  task automatic random_traffic(int count, ref bit done);
+    for (int i = 0; i < count; i++) begin
+      instr_valid = 1;
+      instr_data  = random_compute(8'hff, 50, 50);
+      @(tick);
+    end
+    instr_valid = 0;
+    done = 1;
+  endtask
+
+  // --------------------------------------------------------------------------
   // Run: core reset alone in mid-traffic
   // --------------------------------------------------------------------------
   task automatic run_core_reset();
@@ -1088,15 +1101,7 @@ module vxu_tb;
     axi_write(ADDR_CTRL, 32'h1);
     done = 0;
     fork
-      begin
-        for (int i = 0; i < 400; i++) begin
-          instr_valid = 1;
-          instr_data  = random_compute(8'hff, 50, 50);
-          @(tick);
-        end
-        instr_valid = 0;
-        done = 1;
-      end
+      random_traffic(400, done);
       begin
         while (!done) begin
           if (chance(50))
@@ -1172,15 +1177,7 @@ module vxu_tb;
     axi_write(ADDR_CTRL, 32'h1);
     done = 0;
     fork
-      begin
-        for (int i = 0; i < 500; i++) begin
-          instr_valid = 1;
-          instr_data  = random_compute(8'hff, 50, 50);
-          @(tick);
-        end
-        instr_valid = 0;
-        done = 1;
-      end
+      random_traffic(500, done);
       begin
         // Address held without data, read response held
         cycles(30);
