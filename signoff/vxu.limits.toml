@@ -81,3 +81,8 @@ load_ff   = 10
 [[goal]]
 figure = "bench_results_per_cycle"
 min    = 16
+
+# Outline frozen at RTL freeze: 181.6 x 386.64 um, eight tiles of 160.0 x 38.88 um
+[[goal]]
+figure = "die_area_um2"
+max    = 70214

@@ -29,3 +29,8 @@ name           = ["clk"]
 modes          = ["shift"]
 period_ns      = 10.0
 uncertainty_ns = [0.010, 0.030]
+
+# Outline frozen at RTL freeze: 160.0 x 38.88 um (144 rows), 61.7% utilized
+[[goal]]
+figure = "die_area_um2"
+max    = 6221
