@@ -1,9 +1,9 @@
 #!/usr/bin/env bash
 # ==============================================================================
-# eqcheck.sh : equivalence of a netlist and the RTL
+# equivalence.sh : equivalence of a netlist and the RTL
 # ==============================================================================
 #
-# Usage: tools/eqcheck.sh vxu_tile|vxu NETLIST OUTDIR
+# Usage: tools/equivalence.sh vxu_tile|vxu NETLIST OUTDIR
 
 set -euo pipefail
 
@@ -16,7 +16,7 @@ platform=${FLOW_HOME:-/opt/orfs/flow}/platforms/asap7
 case $level in
   vxu_tile) design=$root/designs/vxu_tile.json ; clocks="'clk'" ;;
   vxu)      design=$root/design.json           ; clocks="'clk', 'axi_clk'" ;;
-  *)        echo "eqcheck.sh: unknown level $level" >&2 ; exit 2 ;;
+  *)        echo "equivalence.sh: unknown level $level" >&2 ; exit 2 ;;
 esac
 
 # eqcheck refuses paths through links and inputs in its own folder, so it
@@ -75,7 +75,7 @@ source, top, target = sys.argv[1:4]
 text = open(source).read()
 start = re.search(rf"^module\s+{re.escape(top)}\s*\(", text, re.M)
 if not start:
-    sys.exit(f"eqcheck.sh: no module {top} in {source}")
+    sys.exit(f"equivalence.sh: no module {top} in {source}")
 header_end = text.index(");", start.end())
 ports = [port.strip() for port in text[start.end():header_end].split(",")]
 ports = [port for port in ports if port != "scan_out"]
@@ -144,8 +144,8 @@ status=0
 eqcheck --config job.yaml > eqcheck.out 2>&1 || status=$?
 tail -20 eqcheck.out
 case $status in
-  0) echo "eqcheck.sh: $level netlist equals the RTL" ;;
-  1) echo "eqcheck.sh: $level netlist differs from the RTL" ;;
-  *) echo "eqcheck.sh: no proof for $level (exit $status)" ;;
+  0) echo "equivalence.sh: $level netlist equals the RTL" ;;
+  1) echo "equivalence.sh: $level netlist differs from the RTL" ;;
+  *) echo "equivalence.sh: no proof for $level (exit $status)" ;;
 esac
 exit $status
