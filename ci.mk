@@ -38,7 +38,7 @@ ci-place-bad: ci-place
 # ------------------------------------------------------------------------------
 ci-equivalence: ci-place
 	tools/placed_netlist.sh $(TILE_RESULTS)/3_place.odb $(CI_DIR)/placed/vxu_tile.v
-	tools/eqcheck.sh vxu_tile $(CI_DIR)/placed/vxu_tile.v $(CI_DIR)/equivalence_tile
+	tools/equivalence.sh vxu_tile $(CI_DIR)/placed/vxu_tile.v $(CI_DIR)/equivalence_tile
 
 # ------------------------------------------------------------------------------
 # Constraints and taps before routing
