@@ -159,3 +159,21 @@ $(VIEWS)/MANIFEST.txt: $(VIEW_FILES)
 	    printf '%-26s %-9s %-8s %-12s %s\n' $$file $$level $$(dirname $$file) $$when "$$commit"; \
 	  done; } > $@
 	@cat $@
+
+# ------------------------------------------------------------------------------
+# Model against the top's own timing
+# ------------------------------------------------------------------------------
+MODEL_CHECK     := build/own/model_check
+MODEL_CHECK_BAD := tests/cases/own/model_check
+
+.PHONY: own-model-check own-model-check-bad
+
+own-model-check: $(TOP_LIBS) $(VIEWS)/verilog/vxu.v $(TOP_SPEFS) $(VIEWS_WORK)/vxu_func_model.sdc
+	$(PYTHON) scripts/own/model_check.py run --out $(MODEL_CHECK) --parts 2
+
+# A model with one arc moved by 20 ps must be refused. The top's timing of
+# the run above is taken again where it is there.
+own-model-check-bad: $(TOP_LIBS) $(VIEWS)/verilog/vxu.v $(TOP_SPEFS) $(VIEWS_WORK)/vxu_func_model.sdc
+	$(PYTHON) scripts/own/model_check.py shift --case $(MODEL_CHECK_BAD)/shifted_arc.txt --out $(MODEL_CHECK)/bad/lib
+	! $(PYTHON) scripts/own/model_check.py run --models $(MODEL_CHECK)/bad/lib --out $(MODEL_CHECK)/bad \
+	  --reports $(MODEL_CHECK) --reuse --parts 2
