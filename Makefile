@@ -407,3 +407,4 @@ signoff: abstract-tile eco-top
 
 include ci.mk
 include scripts/own_checks.mk
+include views.mk
