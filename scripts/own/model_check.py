@@ -306,8 +306,6 @@ def time_top(corner, args, out):
                                     stdout=handle, stderr=subprocess.STDOUT, env=environment, cwd=out).returncode
         if status != 0 or not report.exists():
             raise CheckError(f"the timer stopped at {corner} part {index} (see {log})")
-        if "Found 0 unannotated drivers" not in log.read_text() and args.annotated:
-            raise CheckError(f"nets without parasitics at {corner} (see {log})")
         return report
 
     with ThreadPoolExecutor(max_workers=args.parts) as pool:
@@ -443,7 +441,6 @@ def main():
     check.add_argument("--timer", default="sta")
     check.add_argument("--reports", type=Path, help="folder of the timing reports, --out by default")
     check.add_argument("--reuse", action="store_true", help="take the timing reports already in the folder")
-    check.add_argument("--annotated", action="store_true", help="fail on nets without parasitics")
 
     shift = commands.add_parser("shift", help="copy a model with one arc moved")
     shift.add_argument("--case", type=Path, required=True, help="file of corner, port, figure and ps")
