@@ -360,6 +360,22 @@ picture-top:
 	$(call picture,vxu,$(TOP_NETLIST),$(TOP_SDC),$(TOP_ECO)/final,0.7)
 	cp $(TOP_ECO)/final.png runs/vxu.png
 
+# The placed tile coloured by lane and unit, with its colours and counts
+.PHONY: picture-tile-units
+picture-tile-units:
+	$(PYTHON) scripts/tile_units_picture.py --def $(TILE_ECO)/final.def \
+	  --netlist $(call eco_results,vxu_tile)/6_final.v --lef $(CELL_LEFS) \
+	  --out runs/vxu_tile_units.png --summary runs/vxu_tile_units.txt
+
+# ------------------------------------------------------------------------------
+# Cells of the top by class and cause
+# ------------------------------------------------------------------------------
+# Reads every stage's database of the top and sign-off's power of the final
+# one, into build/cells/cell_breakdown.rst
+.PHONY: cell-breakdown
+cell-breakdown:
+	$(PYTHON) scripts/own/cell_breakdown.py --reader $(LAYPNR) -j 2 --out build/cells
+
 # ------------------------------------------------------------------------------
 # Floorplan checks
 # ------------------------------------------------------------------------------

@@ -14,7 +14,8 @@ OWN_STAGE ?= final
 # Flat timing reads the hierarchy in OpenSTA
 OWN_TIMER ?= sta
 
-OWN_CHECKS := own-scan-shift own-xcheck own-vt-share own-clock-tree own-flat-timing own-power-ratios own-ir-sum
+OWN_CHECKS := own-scan-shift own-xcheck own-vt-share own-clock-tree own-flat-timing own-power-ratios own-ir-sum \
+              own-model-check
 
 .PHONY: own-checks own-checks-bad $(OWN_CHECKS) own-scan-shift-tile own-scan-shift-top own-power-runs
 
@@ -105,4 +106,6 @@ own-checks-bad:
 	expect_fail power-ratios $(OWN_PYTHON) scripts/own/power_ratios.py --dir $(OWN_BAD)/power_ratios; \
 	expect_fail ir-sum $(OWN_PYTHON) scripts/own/ir_sum.py --top-report $(OWN_BAD)/ir_sum/top_report.json \
 	  --tile-report $(OWN_BAD)/ir_sum/tile_report.json; \
+	expect_fail cell-breakdown $(OWN_PYTHON) scripts/own/cell_breakdown.py \
+	  --power $(OWN_BAD)/cell_breakdown/instances_no_total.tsv --out $(OWN)/bad/cells; \
 	exit $$accepted
