@@ -37,11 +37,11 @@ export DONT_USE_CELLS
 export DIE_AREA  = 0 0 160.0 38.88
 export CORE_AREA = 0 0 160.0 38.88
 
-export FOOTPRINT_TCL      = $(TILE_FLOW_DIR)/pins.tcl
-export POST_FLOORPLAN_TCL = $(TILE_FLOW_DIR)/scan_swap.tcl
-export TAPCELL_TCL        = $(TILE_FLOW_DIR)/taps.tcl
-export PDN_TCL            = $(TILE_FLOW_DIR)/pdn.tcl
-export POST_PDN_TCL       = $(TILE_FLOW_DIR)/edge_keepout.tcl
+export FOOTPRINT_TCL        = $(TILE_FLOW_DIR)/pins.tcl
+export POST_FLOORPLAN_TCL   = $(TILE_FLOW_DIR)/scan_swap.tcl
+export TAPCELL_TCL          = $(TILE_FLOW_DIR)/taps.tcl
+export PDN_TCL              = $(TILE_FLOW_DIR)/pdn.tcl
+export POST_PDN_TCL         = $(TILE_FLOW_DIR)/edge_keepout.tcl
 
 # ------------------------------------------------------------------------------
 # Layers
@@ -49,6 +49,10 @@ export POST_PDN_TCL       = $(TILE_FLOW_DIR)/edge_keepout.tcl
 export MIN_ROUTING_LAYER     = M2
 export MAX_ROUTING_LAYER     = M6
 export MIN_CLK_ROUTING_LAYER = M4
+
+# Global route capacity by layer, from the routed tile's track use. Set ahead
+# of global routing only, so that placement is unchanged.
+export PRE_GLOBAL_ROUTE_TCL = $(TILE_FLOW_DIR)/grt_layers.tcl
 
 # ------------------------------------------------------------------------------
 # Placement
