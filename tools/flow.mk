@@ -35,12 +35,14 @@ layout = $(MAKE) -j1 --no-print-directory -f $(FLOW_HOME)/Makefile \
   -o $(call layout_results,$(1))/1_2_yosys.sdc \
   $(4)
 
-# $(call no_overflow,LEVEL) stops ahead of detailed routing while the last
-# global route of the level still overflows (the last column of its totals).
-# An overflow only of the adjusted capacity, where the router's GRT-9010 says
-# every such edge still has free tracks, is let through and printed.
-no_overflow = awk '$$1 == "Total" && NF == 9 { total = $$9 } \
-    /GRT-9010/ { free = ($$0 ~ /all have free tracks/) } \
-    END { if (total != 0 && free) print "global route: overflow of " total " over the adjusted capacity only, free tracks on every edge"; \
-          exit total != 0 && !free }' \
+# $(call no_overflow,LEVEL) stops ahead of detailed routing while the global
+# route of the level overflows at its end. The first route ends with a table
+# of totals (its last column), and each later incremental route of a repair
+# reports only the gcell edges it leaves over capacity (GRT-9010).
+no_overflow = awk '$$1 == "Total" && NF == 9 { over = $$9; seen = 1 } \
+    /global_route -end_incremental/ { over = 0 } \
+    /GRT-9010/ { over = $$3 } \
+    END { if (!seen) print "global route: no congestion totals in the log"; \
+          else if (over != 0) print "global route: " over " gcell edges over capacity at the end"; \
+          exit !seen || over != 0 }' \
   $(call layout_logs,$(1))/5_1_grt.log || { echo "global route of $(1) overflows"; exit 1; }
