@@ -35,14 +35,15 @@ layout = $(MAKE) -j1 --no-print-directory -f $(FLOW_HOME)/Makefile \
   -o $(call layout_results,$(1))/1_2_yosys.sdc \
   $(4)
 
-# $(call no_overflow,LEVEL) stops ahead of detailed routing while the global
-# route of the level overflows at its end. The first route ends with a table
-# of totals (its last column), and each later incremental route of a repair
-# reports only the gcell edges it leaves over capacity (GRT-9010).
-no_overflow = awk '$$1 == "Total" && NF == 9 { over = $$9; seen = 1 } \
-    /global_route -end_incremental/ { over = 0 } \
-    /GRT-9010/ { over = $$3 } \
+# $(call no_overflow,LEVEL) stops ahead of detailed routing when any global
+# route of the level overflows: the first route, by the last column of its
+# totals, and each later incremental route of a repair, which reports only
+# the gcell edges that it leaves over capacity (GRT-9010).
+# $(call no_overflow_log,LOG) reads one log.
+no_overflow_log = awk '$$1 == "Total" && NF == 9 { over = $$9; seen = 1 } \
+    seen && /GRT-9010/ { over += $$3 } \
     END { if (!seen) print "global route: no congestion totals in the log"; \
-          else if (over != 0) print "global route: " over " gcell edges over capacity at the end"; \
-          exit !seen || over != 0 }' \
-  $(call layout_logs,$(1))/5_1_grt.log || { echo "global route of $(1) overflows"; exit 1; }
+          else if (over != 0) print "global route: " over " gcell edges over capacity"; \
+          exit !seen || over != 0 }' $(1)
+no_overflow = $(call no_overflow_log,$(call layout_logs,$(1))/5_1_grt.log) \
+  || { echo "global route of $(1) overflows"; exit 1; }
