@@ -10,7 +10,7 @@ SIGNOFF  ?= signoff
 .PHONY: ci-early-tile ci-early-top
 
 ci: ci-bench-tile ci-bench-top ci-place ci-place-bad ci-equivalence ci-early-tile ci-early-top
-ci: own-xcheck own-checks-bad
+ci: own-xcheck own-checks-bad ci-grt-gate-bad
 
 # ------------------------------------------------------------------------------
 # Testbench, design files, coverage and mutants at both levels
@@ -51,3 +51,11 @@ ci-early-tile: ci-place
 ci-early-top:
 	$(call synthesize,vxu,$(CI_DIR)/synth_top)
 	$(SIGNOFF) run signoff/vxu.toml --early $(CI_DIR)/synth_top/synth.v -j $(CI_CORES) --out $(CI_DIR)/early_top
+
+# ------------------------------------------------------------------------------
+# Global route gate
+# ------------------------------------------------------------------------------
+# The gate ahead of detailed routing must stop on the route of run 011
+.PHONY: ci-grt-gate-bad
+ci-grt-gate-bad:
+	! $(call no_overflow_log,tests/cases/grt_gate/overflow_left.log)
