@@ -104,8 +104,11 @@ $(TILE)/final.sum: FORCE $(TILE)/route.sum
 # that layout, which are kept beside it.
 # $(call eco_spef,LEVEL) keeps sign-off's SS and FF parasitics of the routed
 # LEVEL (build/LEVEL) in build/LEVEL/eco/spef, from a timing-only run.
+# The routed layout may miss hold, which is what the ECO is for, so the
+# run's verdict is printed and not judged here; the parasitics must be there.
 define eco_spef
-	signoff run signoff/$(1).toml -D layout=build/$(1) --only slack -j $(NUM_CORES) --out build/signoff/$(1)_routed
+	signoff run signoff/$(1).toml -D layout=build/$(1) --only slack -j $(NUM_CORES) --out build/signoff/$(1)_routed \
+	  || echo "routed $(1) misses sign-off's timing; the ECO follows"
 	mkdir -p build/$(1)/eco/spef
 	cp build/signoff/$(1)_routed/parasitics/SS.spef build/signoff/$(1)_routed/parasitics/FF.spef build/$(1)/eco/spef/
 endef
