@@ -74,10 +74,11 @@ export SET_RC_TCL
 # ------------------------------------------------------------------------------
 # Clock tree
 # ------------------------------------------------------------------------------
-# The tree reaches the tiles' clock pins in the control channels and the
-# top's own registers in the strip, the columns and the channels. The tiles'
-# views carry their internal insertion, which the tree builder balances
-# against the top's registers. Buffers as in the tile.
+# clock_tree.tcl builds the trunk from the pin to the middle pair channel,
+# the binary tree to the four control channels and the leaves, with buffers
+# only in the channels. The tree builder then works only below the leaves'
+# column branches, the strip and axi_clk, with buffers as in the tile, and
+# post_cts.tcl pads those branches to the tiles' registers.
 export CTS_BUF_LIST         = BUFx16f_ASAP7_75t_L BUFx12_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx4_ASAP7_75t_L
 export CTS_BUF_DISTANCE     = 60
 export CTS_CLUSTER_SIZE     = 32
@@ -85,6 +86,7 @@ export CTS_CLUSTER_DIAMETER = 25
 export CTS_MAX_SKEW         = 40
 export CTS_MAX_SLEW         = 55
 export CTS_MAX_SINK_SLEW    = 75
+export CLOCK_TREE_TCL       = $(TOP_FLOW_DIR)/clock_tree.tcl
 
 # ------------------------------------------------------------------------------
 # Repair

@@ -8,6 +8,35 @@ source [file join [file dirname [info script]] .. vxu_tile scan_timing.tcl]
 estimate_parasitics -placement
 
 # ------------------------------------------------------------------------------
+# Padding of the column branches, the strip and axi_clk
+# ------------------------------------------------------------------------------
+# Each column branch is padded to the arrival at its two tiles' registers,
+# which is the arrival at the tiles' clock pins plus the views' insertion.
+# The strip and axi_clk are padded to the mean of the columns, so that the
+# port registers and the paths between the two clocks see no offset: first
+# the root, up to the latest of its clock gates' registers, then each gate
+# and the free registers on their own.
+source [file join [file dirname [info script]] clock_procs.tcl]
+set tiles     [tile_instances]
+set insertion [tile_insertion]
+set columns   {}
+foreach net $::clock_tree_column_nets {
+  lassign [dict get $::clock_tree_groups $net] first pins
+  set tile_pins {}
+  foreach tile [lrange $tiles $first [expr { $first + 1 }]] {
+    lappend tile_pins "[$tile getName]/clk"
+  }
+  set target [expr { [mean_arrival $tile_pins] + $insertion }]
+  lappend columns [pad_branch $net A $pins $target]
+}
+set target [expr { [tcl::mathop::+ {*}$columns] / [llength $columns] }]
+foreach net {clk_strip axi_clk_root} {
+  pad_split_branch $net $target
+}
+detailed_placement
+estimate_parasitics -placement
+
+# ------------------------------------------------------------------------------
 # Hold cells
 # ------------------------------------------------------------------------------
 # The column registers are balanced against the tiles' own flops, about 450 ps
