@@ -21,3 +21,9 @@ foreach {variable flag} {
 }
 set ::env(CTS_ARGS) $cts_args
 puts "Tree options: $cts_args"
+
+# A level's own clock structure, built ahead of the tree builder, may add
+# to these options
+if { [info exists ::env(CLOCK_TREE_TCL)] && $::env(CLOCK_TREE_TCL) ne "" } {
+  source $::env(CLOCK_TREE_TCL)
+}
