@@ -139,6 +139,7 @@ module vxu_tb;
   int           latency;
   stream_mode_t stream_mode;
   logic [15:0]  active_lanes;
+  int           watchdog_cycles = 40000;
   event         tick;
 
   // Words forced onto chosen lanes at chosen edges
@@ -629,6 +630,19 @@ module vxu_tb;
     cycles(LOAD_WRITE + 16);
   endtask
 
+  // Idle until every idle counter of the model has reached a count. The
+  // watchdog is lengthened by the wait alone, so that a hang elsewhere in
+  // the run is still caught within its usual limit.
+  task automatic idle_until(input logic [31:0] count);
+    int wait_cycles;
+    wait_cycles = 0;
+    for (int t = 0; t < TILES; t++)
+      if (int'(count - model.idle_full[t]) > wait_cycles)
+        wait_cycles = int'(count - model.idle_full[t]);
+    watchdog_cycles += wait_cycles;
+    cycles(wait_cycles);
+  endtask
+
   // --------------------------------------------------------------------------
   // Start: both resets, then tables and enables
   // --------------------------------------------------------------------------
@@ -726,6 +740,15 @@ module vxu_tb;
     cycles(31700);
     for (int t = 0; t < TILES; t++)
       axi_read(ADDR_IDLE + 12'(4 * t));
+
+    // Idle counters on either side of the carry into bit 19
+    idle_until(32'h0007_ff00);
+    for (int t = 0; t < TILES; t++)
+      axi_read(ADDR_IDLE + 12'(4 * t));
+    idle_until(32'h0008_0040);
+    for (int t = 0; t < TILES; t++)
+      axi_read(ADDR_IDLE + 12'(4 * t));
+    axi_read(ADDR_STATUS);
   endtask
 
   // --------------------------------------------------------------------------
@@ -1655,10 +1678,14 @@ module vxu_tb;
   // Watchdog
   // --------------------------------------------------------------------------
   initial begin : watchdog
+    int elapsed;
     #1;
-    repeat (40000)
+    elapsed = 0;
+    while (elapsed < watchdog_cycles) begin
       @(posedge clk);
-    $error("watchdog: test %s did not finish within 40000 cycles", test_name);
+      elapsed++;
+    end
+    $error("watchdog: test %s did not finish within %0d cycles", test_name, watchdog_cycles);
     $display("BENCH FAIL");
     $finish;
   end
