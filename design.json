@@ -58,7 +58,7 @@
     "seconds": 10,
     "plusargs": [
       "+test=workload",
-      "+test=idle",
+      "+test=idle +idle_carry",
       "+test=two_tile",
       "+test=random",
       "+test=activation",

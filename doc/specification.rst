@@ -626,8 +626,8 @@ runs are listed below.
        16 results per cycle and gives the full-load activity.
    * - idle
      - Clock running, no instruction, stream words held. Gives the idle
-       activity. The idle counters are read past 32,768 idle edges and on
-       either side of the carry into bit 19.
+       activity. The idle counters are read past 32,768 idle edges, and at
+       the top (``+idle_carry``) on either side of the carry into bit 19.
    * - two_tile
      - Two tiles busy in each cycle, and only their lanes' words changing.
        Gives the two-tile activity.

@@ -741,14 +741,18 @@ module vxu_tb;
     for (int t = 0; t < TILES; t++)
       axi_read(ADDR_IDLE + 12'(4 * t));
 
-    // Idle counters on either side of the carry into bit 19
-    idle_until(32'h0007_ff00);
-    for (int t = 0; t < TILES; t++)
-      axi_read(ADDR_IDLE + 12'(4 * t));
-    idle_until(32'h0008_0040);
-    for (int t = 0; t < TILES; t++)
-      axi_read(ADDR_IDLE + 12'(4 * t));
-    axi_read(ADDR_STATUS);
+    // Idle counters on either side of the carry into bit 19. The top's run
+    // asks for this, and the tile's run and the power runs leave it out,
+    // because it takes half a million cycles.
+    if ($test$plusargs("idle_carry")) begin
+      idle_until(32'h0007_ff00);
+      for (int t = 0; t < TILES; t++)
+        axi_read(ADDR_IDLE + 12'(4 * t));
+      idle_until(32'h0008_0040);
+      for (int t = 0; t < TILES; t++)
+        axi_read(ADDR_IDLE + 12'(4 * t));
+      axi_read(ADDR_STATUS);
+    end
   endtask
 
   // --------------------------------------------------------------------------
