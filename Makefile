@@ -352,12 +352,11 @@ picture = QT_QPA_PLATFORM=offscreen $(call layout,$(1),$(2),$(3),run) \
   PLACE_IMAGE=$(CURDIR)/$(4).png IMAGE_RESOLUTION=$(5)
 
 # Routed layouts, drawn into runs/ at a size that keeps each picture small.
-# Both levels are drawn after their ECOs.
+# Both levels are drawn after their ECOs, the tile by unit, since its straps
+# hide its cells.
 .PHONY: picture-tile picture-top
 
-picture-tile:
-	$(call picture,vxu_tile,$(TILE_NETLIST),$(TILE_SDC),$(TILE_ECO)/final,0.25)
-	cp $(TILE_ECO)/final.png runs/vxu_tile.png
+picture-tile: picture-tile-units
 
 picture-top:
 	$(call picture,vxu,$(TOP_NETLIST),$(TOP_SDC),$(TOP_ECO)/final,0.7)
