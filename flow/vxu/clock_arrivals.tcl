@@ -65,4 +65,47 @@ foreach corner $::env(CORNERS) {
       [llength $times] [lindex $times 0] $mean [lindex $times end]]
   }
 }
+
+# ------------------------------------------------------------------------------
+# Trunk and branches
+# ------------------------------------------------------------------------------
+# Routed length by layer of each net that the clock structure script built
+# above the leaves, with its buffer's place
+set block [ord::get_db_block]
+set dbu   [$block getDbUnitsPerMicron]
+puts $report ""
+puts $report [format "%-14s %-10s %16s %8s  %s" net driver "at (um)" "um" "by layer"]
+set names {}
+foreach net [$block getNets] {
+  if { [regexp {^(clk_(trunk|lower|upper|leaf)_\d+|clk_strip_tap|axi_clk_trunk_\d+)$} [$net getName]] } {
+    lappend names [$net getName]
+  }
+}
+foreach name [lsort -dictionary $names] {
+  set net [$block findNet $name]
+  set lengths [dict create]
+  set wire [$net getWire]
+  if { $wire != "NULL" } {
+    set iterator [odb::dbWireShapeItr]
+    set shape [odb::dbShape]
+    $iterator begin $wire
+    while { [$iterator next $shape] } {
+      if { [$shape isVia] } {
+        continue
+      }
+      set length [expr { max([$shape getDX], [$shape getDY]) - min([$shape getDX], [$shape getDY]) }]
+      dict incr lengths [[$shape getTechLayer] getName] $length
+    }
+  }
+  set total 0
+  set layers {}
+  foreach layer [lsort [dict keys $lengths]] {
+    set total [expr { $total + [dict get $lengths $layer] }]
+    lappend layers [format "%s %.1f" $layer [expr { double([dict get $lengths $layer]) / $dbu }]]
+  }
+  set driver [[$net getFirstOutput] getInst]
+  lassign [$driver getLocation] x y
+  puts $report [format "%-14s %-10s %7.1f %8.1f %8.1f  %s" [$net getName] [[$driver getMaster] getName] \
+    [expr { double($x) / $dbu }] [expr { double($y) / $dbu }] [expr { double($total) / $dbu }] [join $layers ", "]]
+}
 close $report
