@@ -174,14 +174,17 @@ proc pad_ahead { driver pin master_name index } {
 
 # Pads ahead of driver's input pin while the mean arrival at the registers
 # named in names lies more than half a pad short of target. The last pad
-# then takes the size that comes nearest. Returns the mean arrival.
+# then takes the size that comes nearest, and a pad of each size more is
+# tried too. Returns the mean arrival.
 proc pad_branch { driver pin names target } {
   set master BUFx4_ASAP7_75t_L
+  set sizes  {BUFx2_ASAP7_75t_L BUFx3_ASAP7_75t_L BUFx4_ASAP7_75t_L BUFx5_ASAP7_75t_L BUFx6f_ASAP7_75t_L}
   set before [mean_arrival $names]
   set now    $before
   set step   20.0
   set index  0
   set pad    ""
+  set best   [list [expr { abs($target - $now) }] "" ""]
   while { $target - $now > $step / 2 } {
     set pad [pad_ahead $driver $pin $master $index]
     incr index
@@ -191,22 +194,52 @@ proc pad_branch { driver pin names target } {
     set step [expr { $now - $last }]
   }
   if { $pad != "" } {
-    set best [list [expr { abs($target - $now) }] $master]
-    foreach size {BUFx2_ASAP7_75t_L BUFx3_ASAP7_75t_L BUFx5_ASAP7_75t_L BUFx6f_ASAP7_75t_L} {
-      $pad swapMaster [[ord::get_db] findMaster $size]
+    set best [list [expr { abs($target - $now) }] [$pad getName] $master]
+    foreach size $sizes {
+      replace_cell [$pad getName] $size
       estimate_parasitics -placement
       set miss [expr { abs($target - [mean_arrival $names]) }]
       if { $miss < [lindex $best 0] } {
-        set best [list $miss $size]
+        set best [list $miss [$pad getName] $size]
       }
     }
-    $pad swapMaster [[ord::get_db] findMaster [lindex $best 1]]
-    estimate_parasitics -placement
-    set now [mean_arrival $names]
+    replace_cell [$pad getName] $master
   }
+  # One pad more, of each size, for a branch still short
+  if { $target > $now } {
+    set extra [pad_ahead $driver $pin $master $index]
+    foreach size $sizes {
+      replace_cell [$extra getName] $size
+      estimate_parasitics -placement
+      set miss [expr { abs($target - [mean_arrival $names]) }]
+      if { $miss < [lindex $best 0] } {
+        set best [list $miss [$extra getName] $size]
+      }
+    }
+    if { [lindex $best 1] != [$extra getName] } {
+      unpad_ahead $driver $pin $extra
+    } else {
+      incr index
+    }
+  }
+  if { [lindex $best 1] != "" } {
+    replace_cell [lindex $best 1] [lindex $best 2]
+  }
+  estimate_parasitics -placement
+  set now [mean_arrival $names]
   utl::info FLW 942 [format "%s: %d pads, mean arrival %.1f to %.1f ps, target %.1f ps" \
     $driver $index $before $now $target]
   return $now
+}
+
+# Takes the pad just ahead of driver's input pin out again
+proc unpad_ahead { driver pin pad } {
+  set block [ord::get_db_block]
+  set input [[$pad findITerm A] getNet]
+  set net   [[$pad findITerm Y] getNet]
+  move_sink [[$block findInst $driver] findITerm $pin] $input
+  odb::dbInst_destroy $pad
+  odb::dbNet_destroy $net
 }
 
 # Pads a branch split by split_branch: first its root, until the latest of

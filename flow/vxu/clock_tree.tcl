@@ -78,7 +78,6 @@ set column_master BUFx12_ASAP7_75t_L
 set strip_master  BUFx12_ASAP7_75t_L
 
 set net [clock_buffer clk_trunk_0 $trunk_master $trunk_x $strip_y $clk_net]
-set strip_root_input $net
 set stops [list [lindex $control 0] [lindex $pair 0] [lindex $control 1] [lindex $pair 1]]
 set index 1
 foreach y $stops {
@@ -133,11 +132,16 @@ for { set k 0 } { $k < 4 } { incr k } {
 # ------------------------------------------------------------------------------
 # Strip and axi_clk
 # ------------------------------------------------------------------------------
-# Both are padded after the tree is built, to the column registers' arrival.
-# The tree builder does not balance gated branches against free ones below
-# the listed nets, so the clock gates hang from the branch's root and the
-# free registers from a buffer of their own, which is padded separately.
-set strip [clock_buffer clk_strip $strip_master $centre_x [expr { $strip_y + round(2.0 * $dbu) }] $strip_root_input]
+# The strip's registers hang from a tap beside leaf 0, fed like a leaf from
+# the pair channel above it, and from there one buffer down in the strip.
+# axi_clk runs up beside the trunk to the middle pair channel and back down
+# to the strip, through the same channels. Both branches thus pass the same
+# kind and number of buffered M7 segments as the leaves, and the little
+# padding left to match the columns is of the same cells as the columns'.
+# The flow's extraction reads these segments about a third slower than
+# sign-off's, which a padding chain in their place would not follow.
+set tap   [clock_buffer clk_strip_tap $trunk_master $lower_x [lindex $control 0] [lindex $branch_nets 0]]
+set strip [clock_buffer clk_strip $strip_master $lower_x [expr { $strip_y + round(2.0 * $dbu) }] $tap]
 split_branch $strip $strip_sinks $strip_master
 
 set axi_net   [[$block findBTerm axi_clk] getNet]
@@ -147,8 +151,14 @@ foreach iterm [$axi_net getITerms] {
     lappend axi_sinks $iterm
   }
 }
-lassign [bterm_centre axi_clk] axi_x axi_y
-set axi [clock_buffer axi_clk_root $strip_master $axi_x $strip_y $axi_net]
+set axi_x [expr { $centre_x - 3 * $spread }]
+set net   $axi_net
+set index 0
+foreach y [concat $strip_y $stops [lrange [lreverse $stops] 1 end]] {
+  set net [clock_buffer axi_clk_trunk_$index $trunk_master $axi_x $y $net]
+  incr index
+}
+set axi [clock_buffer axi_clk_root $strip_master $axi_x [expr { $strip_y + round(2.0 * $dbu) }] $net]
 split_branch $axi $axi_sinks $strip_master
 
 global_connect

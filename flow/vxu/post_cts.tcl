@@ -16,9 +16,13 @@ estimate_parasitics -placement
 # port registers and the paths between the two clocks see no offset: first
 # the root, up to the latest of its clock gates' registers, then each gate
 # and the free registers on their own.
+# The flow's estimates read each column branch about 35 ps slower, against
+# its tiles' clock pins, than sign-off's extraction of the routed layout: so
+# balanced here, the column registers came 35 ps ahead of the tiles' own in
+# flat timing at SS (record 013). The target is raised by that much.
 source [file join [file dirname [info script]] clock_procs.tcl]
 set tiles     [tile_instances]
-set insertion [tile_insertion]
+set insertion [expr { [tile_insertion] + 35.0 }]
 set columns   {}
 foreach net $::clock_tree_column_nets {
   lassign [dict get $::clock_tree_groups $net] first pins
