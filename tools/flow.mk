@@ -18,6 +18,8 @@ synthesize = tools/synth.sh $(1) $(2)
 # ------------------------------------------------------------------------------
 # Layout flow
 # ------------------------------------------------------------------------------
+# LAYOUT_CORES_LEVEL, where the project sets it, fixes the thread count of a
+# level's layout runs, since results repeat exactly only at a fixed count.
 # $(call layout,LEVEL,NETLIST,SDC,TARGETS) runs the flow of one level in
 # build/LEVEL/flow. The -o flags keep the flow from synthesizing again: the
 # netlist is copied in as the flow's own synthesis result. The flow runs one
@@ -30,7 +32,7 @@ layout = $(MAKE) -j1 --no-print-directory -f $(FLOW_HOME)/Makefile \
   DESIGN_CONFIG=$(CURDIR)/flow/$(1)/config.mk \
   WORK_HOME=$(CURDIR)/build/$(1)/flow \
   SYNTH_NETLIST_FILES=$(abspath $(2)) SDC_FILE=$(abspath $(3)) \
-  OPENROAD_EXE=$(LAYPNR) NUM_CORES=$(NUM_CORES) PRE_CTS_TCL=$(CURDIR)/tools/cts_args.tcl \
+  OPENROAD_EXE=$(LAYPNR) NUM_CORES=$(or $(LAYOUT_CORES_$(1)),$(NUM_CORES)) PRE_CTS_TCL=$(CURDIR)/tools/cts_args.tcl \
   -o $(call layout_results,$(1))/1_2_yosys.v \
   -o $(call layout_results,$(1))/1_2_yosys.sdc \
   $(4)
