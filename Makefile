@@ -10,6 +10,11 @@ SHELL       := /bin/bash
 TILE := build/vxu_tile
 TOP  := build/vxu
 
+# Layout threads of each level, whatever NUM_CORES says: a layout repeats
+# exactly only at the thread count that it was built with.
+LAYOUT_CORES_vxu_tile := 4
+LAYOUT_CORES_vxu      := 8
+
 TILE_NETLIST ?= $(TILE)/synth/synth.v
 TILE_SDC     ?= constraints/vxu_tile_func.sdc
 TOP_NETLIST  ?= $(TOP)/synth/synth.v
