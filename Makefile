@@ -417,8 +417,9 @@ FORCE:
 # Sign-off
 # ------------------------------------------------------------------------------
 # Every level from a clean checkout to GDS, ECOs included, then the sign-off
-# command at each level, tile first, and the project's own checks. Each step
-# runs even when an earlier one fails; the target fails if any did.
+# command at each level, tile first, the project's own checks and the
+# hand-off views. Each step runs even when an earlier one fails; the target
+# fails if any did.
 .PHONY: signoff
 signoff: abstract-tile eco-top
 	status=0; \
@@ -426,6 +427,7 @@ signoff: abstract-tile eco-top
 	signoff run signoff/vxu.toml -j $(NUM_CORES) || status=1; \
 	$(MAKE) --no-print-directory own-power-runs || status=1; \
 	$(MAKE) --no-print-directory own-checks || status=1; \
+	$(MAKE) --no-print-directory views-files || status=1; \
 	exit $$status
 
 include ci.mk
