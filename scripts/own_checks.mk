@@ -67,13 +67,15 @@ own-flat-timing:
 # ------------------------------------------------------------------------------
 # Sign-off's power check measures the idle and two-tile runs on the final
 # netlist. The configurations need the workload entry of [vars] for this.
+# The workloads are given as plusargs, so that the top's idle run leaves out
+# the half million idle cycles of its +idle_carry part.
 OWN_WORKLOADS := idle two_tile
 
 own-power-runs:
 	$(foreach workload,$(OWN_WORKLOADS),\
-	  signoff run signoff/vxu_tile.toml --only power -D workload=test=$(workload) \
+	  signoff run signoff/vxu_tile.toml --only power -D workload=+test=$(workload) \
 	    --out $(OWN)/power/vxu_tile_$(workload) ; \
-	  signoff run signoff/vxu.toml --only power -D workload=test=$(workload) \
+	  signoff run signoff/vxu.toml --only power -D workload=+test=$(workload) \
 	    --out $(OWN)/power/vxu_$(workload) ;) true
 
 own-power-ratios:
