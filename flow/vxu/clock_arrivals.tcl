@@ -77,7 +77,7 @@ puts $report ""
 puts $report [format "%-14s %-10s %16s %8s  %s" net driver "at (um)" "um" "by layer"]
 set names {}
 foreach net [$block getNets] {
-  if { [regexp {^(clk_(trunk|lower|upper|leaf)_\d+|clk_strip_tap|axi_clk_trunk_\d+)$} [$net getName]] } {
+  if { [regexp {^(clk_(trunk|lower|upper|leaf)_\d+|clk_strip_tap|axi_clk_trunk_\d+)_out$} [$net getName]] } {
     lappend names [$net getName]
   }
 }

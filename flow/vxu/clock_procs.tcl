@@ -87,12 +87,13 @@ proc gated_nets { names } {
 # Edits
 # ------------------------------------------------------------------------------
 # A clock buffer centred on x, y (database units), driven by input; returns
-# its new output net, named after the buffer
+# its new output net, named after the buffer with _out (a netlist cannot give
+# a net and an instance one name)
 proc clock_buffer { name master_name x y input } {
   set block  [ord::get_db_block]
   set master [[ord::get_db] findMaster $master_name]
   set inst   [odb::dbInst_create $block $master $name]
-  set output [odb::dbNet_create $block $name]
+  set output [odb::dbNet_create $block ${name}_out]
   $output setSigType CLOCK
   [$inst findITerm A] connect $input
   [$inst findITerm Y] connect $output
@@ -107,12 +108,12 @@ proc move_sink { iterm net } {
 }
 
 # Hangs the clock gates among sinks on net, and the other sinks on a new
-# buffer below it, named after the net with _free. Each gate and the free
-# buffer is kept with the names of the registers below it, for padding.
+# buffer below it, named after net's driver with _free. Each gate and the
+# free buffer is kept with the names of the registers below it, for padding.
 proc split_branch { net sinks master } {
   set driver [[$net getFirstOutput] getInst]
   lassign [$driver getLocation] x y
-  set free [clock_buffer [$net getName]_free $master \
+  set free [clock_buffer [$driver getName]_free $master \
               [expr { $x + [[$driver getMaster] getWidth] / 2 }] [expr { $y + round(2.0 * [[ord::get_db_block] getDbUnitsPerMicron]) }] $net]
   set groups {}
   set free_pins {}
@@ -132,8 +133,8 @@ proc split_branch { net sinks master } {
       lappend free_pins [iterm_name $iterm]
     }
   }
-  lappend groups [list [$free getName] A $free_pins]
-  dict set ::clock_tree_branches [$net getName] $groups
+  lappend groups [list [[[$free getFirstOutput] getInst] getName] A $free_pins]
+  dict set ::clock_tree_branches [$driver getName] $groups
 }
 
 # ------------------------------------------------------------------------------
@@ -162,7 +163,7 @@ proc pad_ahead { driver pin master_name index } {
   set name   [regsub -all {[^A-Za-z0-9_]+} $driver _]_pad_$index
   lassign [$inst getLocation] x y
   set pad    [odb::dbInst_create $block [[ord::get_db] findMaster $master_name] $name]
-  set net    [odb::dbNet_create $block $name]
+  set net    [odb::dbNet_create $block ${name}_out]
   $net setSigType CLOCK
   [$pad findITerm A] connect $input
   [$pad findITerm Y] connect $net
@@ -242,10 +243,11 @@ proc unpad_ahead { driver pin pad } {
   odb::dbNet_destroy $net
 }
 
-# Pads a branch split by split_branch: first its root, until the latest of
-# its groups reaches target, then each group that is still short
-proc pad_split_branch { net target } {
-  set groups [dict get $::clock_tree_branches $net]
+# Pads a branch split by split_branch, named by its root buffer: first the
+# root, until the latest of its groups reaches target, then each group that
+# is still short
+proc pad_split_branch { driver target } {
+  set groups [dict get $::clock_tree_branches $driver]
   set latest {}
   foreach group $groups {
     set mean [mean_arrival [lindex $group 2]]
@@ -253,10 +255,10 @@ proc pad_split_branch { net target } {
       set latest [list $mean [lindex $group 2]]
     }
   }
-  pad_branch $net A [lindex $latest 1] $target
+  pad_branch $driver A [lindex $latest 1] $target
   foreach group $groups {
-    lassign $group driver pin names
-    pad_branch $driver $pin $names $target
+    lassign $group gate pin names
+    pad_branch $gate $pin $names $target
   }
 }
 

@@ -125,7 +125,7 @@ for { set k 0 } { $k < 4 } { incr k } {
       lappend pins [iterm_name $iterm]
     }
     lappend ::clock_tree_column_nets [$column getName]
-    dict set ::clock_tree_groups [$column getName] [list [expr { 2 * $k }] $pins]
+    dict set ::clock_tree_groups clk_column_${k}_$side [list [expr { 2 * $k }] $pins]
   }
 }
 
@@ -169,7 +169,7 @@ global_connect
 # The tree builder works only below the listed nets: the column branches, the
 # strip, axi_clk and every gated net behind them. The tiles' gates drive one
 # clock pin each and need no tree.
-set tree_nets [concat $::clock_tree_column_nets clk_strip clk_strip_free axi_clk_root axi_clk_root_free \
-                 [gated_nets {clk_strip axi_clk_root}]]
+set tree_nets [concat $::clock_tree_column_nets clk_strip_out clk_strip_free_out axi_clk_root_out \
+                 axi_clk_root_free_out [gated_nets {clk_strip_out axi_clk_root_out}]]
 set ::env(CTS_ARGS) [concat $::env(CTS_ARGS) -clk_nets [list $tree_nets]]
 utl::info FLW 940 "Clock trunk and leaves built; the tree builder works below [llength $tree_nets] nets"

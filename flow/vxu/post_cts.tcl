@@ -24,18 +24,18 @@ source [file join [file dirname [info script]] clock_procs.tcl]
 set tiles     [tile_instances]
 set insertion [expr { [tile_insertion] + 35.0 }]
 set columns   {}
-foreach net $::clock_tree_column_nets {
-  lassign [dict get $::clock_tree_groups $net] first pins
+dict for {column group} $::clock_tree_groups {
+  lassign $group first pins
   set tile_pins {}
   foreach tile [lrange $tiles $first [expr { $first + 1 }]] {
     lappend tile_pins "[$tile getName]/clk"
   }
   set target [expr { [mean_arrival $tile_pins] + $insertion }]
-  lappend columns [pad_branch $net A $pins $target]
+  lappend columns [pad_branch $column A $pins $target]
 }
 set target [expr { [tcl::mathop::+ {*}$columns] / [llength $columns] }]
-foreach net {clk_strip axi_clk_root} {
-  pad_split_branch $net $target
+foreach root {clk_strip axi_clk_root} {
+  pad_split_branch $root $target
 }
 detailed_placement
 estimate_parasitics -placement
