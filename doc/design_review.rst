@@ -75,9 +75,11 @@ The faults found, and what was done about each, are listed below.
        ahead of the tiles, and the instruction registers lay about 180 ps
        from the port-register mean (limit 45 ps).
      - Medium
-     - The south strip and the ``axi_clk`` tree are padded to the tiles'
-       insertion.
-     - Insertion and skew script, sign-off port skew at both levels
+     - The south strip and the ``axi_clk`` tree pass the same buffered M7
+       segments as the leaves and are padded to the column registers' mean
+       arrival, each clock gate separately.
+     - Own flat clock check (port registers and skew at SS), sign-off port
+       skew at both levels, clock report of the top (record 013)
    * - DR-8
      - Every tile received the same broadcast with no index, so a tile whose
        gate was still open executed an instruction masked for another.
@@ -114,9 +116,11 @@ The faults found, and what was done about each, are listed below.
      - A folded trunk put the taps 208 to 389 um from the pin, so the leaves
        were far from equal.
      - Medium
-     - Tiles are paired around control channels, the lower one mirrored, and
-       a binary tree from the stack centre gives every leaf the same length.
-     - Insertion and skew script, layout picture of the tree
+     - Tiles are paired around control channels, the lower one mirrored. A
+       trunk runs to the stack centre and a binary tree of equal 45.6 um M7
+       segments reaches every leaf at 343.7 um from the pin.
+     - Clock report of the top with the routed length of each segment,
+       own flat clock check (record 013)
    * - DR-13
      - With two ALUs a one-operation instruction takes 17 cycles, against
        13 through one ALU.

@@ -305,11 +305,16 @@ Tile pins face their logic. The west edge carries the eastward words in, the
 westward feedthrough out and the westward results with their write enables,
 and the east edge mirrors it. The control edge (south, or north in a
 mirrored tile) carries ``clk`` at its centre, the reset, scan, the broadcast
-instruction, the tile's valid bit and the coefficient bus. Lane 0 lies in
-the half away from the control edge and lane 1 in the half next to it. Each
-lane has operand registers near both edges, its ALU and activation in the
-middle and output registers near both edges. Decode and the coefficient
-table sit at the centre between the lanes.
+instruction, the tile's valid bit and the coefficient bus.
+
+The tile has no placement fences, and the placer arranges the units side by
+side from west to east rather than in the planned halves per lane (picture
+``runs/vxu_tile_units.png``, run 013). Both lanes' activation units lie in
+the west third with the coefficient table beside them, lane 0's ALUs and
+operand registers in the middle and lane 1's in the east third, and the
+output conversion of both lanes near the west edge. Decode sits at the
+centre of the control edge. The tile meets its timing in this
+arrangement, so no fences were added.
 
 7.2 Block outline
 -----------------
@@ -463,42 +468,66 @@ stacks and M7 straps (estimate).
 9. Clock tree
 =============
 
-``clk`` enters at the centre of the south edge. A buffered trunk on M7 runs
-north to the pair channel between tiles 3 and 4, the centre of the tile
-stack. From there a binary tree with equal branches reaches the pair
+``clk`` enters at the centre of the south edge. A trunk of buffers runs
+north on M7 to the pair channel between tiles 3 and 4, the centre of the
+tile stack, with one buffer in the strip and one in each channel that it
+crosses. From there a binary tree with equal branches reaches the pair
 channels between tiles 1 and 2 and between tiles 5 and 6, and from each of
-those the two control channels of its half. The lengths are derived from
-the outline below.
+those the two control channels beside it. The buffers above the leaves are
+BUFx16f (LVT) and sit only in the channels, because the tiles occupy M1 to
+M6, so each M7 segment spans one tile and half of each channel beside it.
+The lengths follow from the outline, as listed below.
 
 =================  ===============================  ===========
 Segment            To                               Length (um)
 =================  ===============================  ===========
-Trunk              Pair channel 3/4 (y = 228.4)     228.4
-First branch       Pair channel 1/2 or 5/6          102.1
-Second branch      Control channel of a pair        51.0
-Pin to every leaf                                   381.5
+Trunk              Pair channel 3/4 (y = 206.8)     206.8
+First branch       Pair channel 1/2 or 5/6          91.3
+Second branch      Control channel of a pair        45.6
+Pin to every leaf                                   343.7
 =================  ===============================  ===========
 
-Buffers sit only in the channels, because the tiles occupy M1 to M6. The
-channels lie about 51 um apart (a tile and half of each neighbouring
-channel), which sets the longest unbuffered M7 segment. Each leaf drives
-the two tiles' clock gates and branches east and west in its channel to the
-stream-column flops of those two rows. The column branches are padded to
-match the tiles' internal insertion. The south strip and the ``axi_clk``
-tree are padded to the same insertion, which leaves no offset at the port
-registers or on the synchronous paths between the two clocks.
+Each leaf sits at its tiles' clock pins in the control channel. It drives
+the clock gates of its two tiles, placed beside it, and one buffer at each
+end of the channel, in the west and east stream columns. The column
+registers of the two rows (512 on each side) hang below those buffers in
+trees of the tree builder. Each column branch is padded with a chain of
+buffers until its registers' mean arrival matches that of its tiles'
+registers, taken as the arrival at the tile's clock pin plus the middle of
+the tile view's clock tree paths. The flow's estimates read a column branch
+35 ps slower, against the tiles' clock pins, than sign-off's extraction of
+the routed block, so the target is raised by 35 ps (record 013).
 
-The budgets at SS are compared with the limits below.
+The south strip hangs from a tap beside leaf 0, fed from the pair channel
+above it like the leaf, with one buffer down into the strip. ``axi_clk``
+runs from its pin up beside the trunk to the middle pair channel and back
+down through the same channels to the strip. Both branches therefore pass
+the same buffered M7 segments as the leaves. The strip's clock gates and its
+free registers, and those of ``axi_clk``, are then padded separately to the
+column registers' mean arrival, so that the port registers and the paths
+between the two clocks carry little offset. A chain of buffers in
+place of the M7 segments failed, because the flow's extraction reads those
+segments about a third slower than sign-off's, which put the strip 89 ps
+after the columns in sign-off (record 013).
 
-===================================  =======  ===========  ======
-Figure                               Plan     Limit        Margin
-===================================  =======  ===========  ======
-Insertion, pin to tile ``clk`` pin   330 ps
-Insertion inside the tile            220 ps
-Insertion, pin to any flop           550 ps   600 ps       50 ps
-Skew                                 60 ps    100 ps       40 ps
-Port registers from mean arrival              45 ps
-===================================  =======  ===========  ======
+The budgets at SS are compared with the built figures and the limits below
+(flat timing of the routed block, and the tile's own sign-off for its
+insertion, record 013). The insertion to the tile's pin is the mean of the
+tiles' registers in flat timing less the tile's own.
+
+===================================  =======  ==============  ===========
+Figure                               Plan     Built           Limit
+===================================  =======  ==============  ===========
+Insertion, pin to tile ``clk`` pin   330 ps   about 230 ps
+Insertion inside the tile            220 ps   197 ps
+Insertion, pin to any flop           550 ps   413 to 442 ps   600 ps
+Skew                                 60 ps    29.3 ps         100 ps
+Port registers from mean arrival     35 ps    12.5 ps         45 ps
+===================================  =======  ==============  ===========
+
+``axi_clk`` reaches its registers at 431 to 465 ps, with its port registers
+within 19.6 ps of their mean. That mean lies 27 ps after that of ``clk``,
+which the paths between the two clocks carry.
 
 The limit on port registers is sign-off's 5% of the 909 ps period. The clock
 pins of all registers are also held to sign-off's slew limit of 60 ps at the
