@@ -46,6 +46,11 @@ if { [info exists ::env(ECO_KEEPOUT_TCL)] && $::env(ECO_KEEPOUT_TCL) != "" } {
 }
 global_route -start_incremental
 
+# A level's own edits of the routing (ECO_REROUTE_TCL)
+if { [info exists ::env(ECO_REROUTE_TCL)] && $::env(ECO_REROUTE_TCL) != "" } {
+  source $::env(ECO_REROUTE_TCL)
+}
+
 set index 0
 foreach pin $short_pins {
   insert_buffer -buffer_cell BUFx2_ASAP7_75t_R -load_pins [get_pins $pin] \
