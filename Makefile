@@ -35,7 +35,7 @@ PLACE_STAGES := 3_place 3_6_place_repair_timing
 # so that a change to them reruns only their own stage.
 TILE_LATE := flow/vxu_tile/eco.tcl flow/vxu_tile/abstract.tcl flow/vxu_tile/open_pins.py
 TILE_FLOW := $(filter-out $(TILE_LATE),$(wildcard flow/vxu_tile/*.tcl)) flow/vxu_tile/config.mk tools/flow.mk
-TOP_LATE  := flow/vxu/clock_arrivals.tcl
+TOP_LATE  := flow/vxu/clock_arrivals.tcl flow/vxu/eco_edge.tcl
 TOP_FLOW  := $(filter-out $(TOP_LATE),$(wildcard flow/vxu/*.tcl)) flow/vxu/config.mk $(TILE_FLOW)
 
 .PHONY: all ci FORCE
@@ -317,10 +317,10 @@ run-eco-top-spef:
 	$(call eco_spef,vxu)
 
 $(TOP)/eco.sum: FORCE $(TOP)/final.sum $(TOP)/eco_spef.sum
-	$(call when_changed,$@,$(TOP)/final.sum $(TOP)/eco_spef.sum $(TOP_SDC) $(TOP_FLOW) flow/vxu_tile/eco.tcl,run-eco-top,$(TOP_ECO)/final.def $(TOP_ECO)/final.gds)
+	$(call when_changed,$@,$(TOP)/final.sum $(TOP)/eco_spef.sum $(TOP_SDC) $(TOP_FLOW) flow/vxu_tile/eco.tcl flow/vxu/eco_edge.tcl,run-eco-top,$(TOP_ECO)/final.def $(TOP_ECO)/final.gds)
 
 run-eco-top:
-	$(call eco,vxu,$(TOP_NETLIST),$(TOP_SDC),$(TOP_ECO_MARGIN))
+	$(call eco,vxu,$(TOP_NETLIST),$(TOP_SDC),$(TOP_ECO_MARGIN),ECO_REROUTE_TCL=$(CURDIR)/flow/vxu/eco_edge.tcl)
 
 # ------------------------------------------------------------------------------
 # Stage reports
