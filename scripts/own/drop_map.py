@@ -380,7 +380,7 @@ def draw(die, macros, pins, worst, limit_mv, captions, title, path):
         canvas.text(lettering, text, die.left, y)
         y += LINE_PIXELS * pixel
     top = y - LINE_PIXELS * pixel + (TEXT_TOP_PIXELS + MARGIN_PIXELS) * pixel
-    y = die.bottom - (TEXT_TOP_PIXELS + 4 - LINE_PIXELS) * pixel
+    y = die.bottom - (TEXT_TOP_PIXELS + 6 - LINE_PIXELS) * pixel
     for caption in captions:
         for text in canvas.wrap(caption, width):
             y -= LINE_PIXELS * pixel
