@@ -384,6 +384,28 @@ cell-breakdown:
 	$(PYTHON) scripts/own/cell_breakdown.py --reader $(LAYPNR) -j 2 --out build/cells
 
 # ------------------------------------------------------------------------------
+# Static drop maps
+# ------------------------------------------------------------------------------
+# Sign-off's tables, report and DEF are copied out first, because a sign-off
+# run rewrites them while it runs and each map must match its report.
+DROP_SIGNOFF ?= build/signoff
+DROP_COPY    ?= build/drop
+DROP_OUT     ?= runs
+
+# $(call drop_map,LEVEL,CELL,LEFS) draws both supply nets of CELL
+drop_map = mkdir -p $(DROP_COPY)/$(2) && \
+  cp $(DROP_SIGNOFF)/$(2)/ir/VDD.voltage.csv $(DROP_SIGNOFF)/$(2)/ir/VSS.voltage.csv \
+     $(DROP_SIGNOFF)/$(2)/report.json $(DROP_SIGNOFF)/$(2)/layout/final.def $(DROP_COPY)/$(2)/ && \
+  $(foreach net,VDD VSS,$(PYTHON) scripts/own/drop_map.py --level $(1) --net $(net) \
+    --table $(DROP_COPY)/$(2)/$(net).voltage.csv --report $(DROP_COPY)/$(2)/report.json \
+    --def $(DROP_COPY)/$(2)/final.def $(if $(3),--lef $(3)) --out $(DROP_OUT)/drop_$(2)_$(net).png &&) true
+
+.PHONY: drop-maps
+drop-maps:
+	$(call drop_map,tile,vxu_tile,)
+	$(call drop_map,top,vxu,$(TILE_VIEWS)/vxu_tile.lef)
+
+# ------------------------------------------------------------------------------
 # Floorplan checks
 # ------------------------------------------------------------------------------
 .PHONY: check-floorplan-tile check-floorplan-top

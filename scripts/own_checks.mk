@@ -110,4 +110,7 @@ own-checks-bad:
 	  --tile-report $(OWN_BAD)/ir_sum/tile_report.json; \
 	expect_fail cell-breakdown $(OWN_PYTHON) scripts/own/cell_breakdown.py \
 	  --power $(OWN_BAD)/cell_breakdown/instances_no_total.tsv --out $(OWN)/bad/cells; \
+	expect_fail drop-map $(OWN_PYTHON) scripts/own/drop_map.py --level tile --net VDD \
+	  --table $(OWN_BAD)/drop_map/malformed.voltage.csv --report $(OWN_BAD)/drop_map/report.json \
+	  --def $(OWN_BAD)/drop_map/vxu_tile.def --out $(OWN)/bad/drop_map.png; \
 	exit $$accepted
