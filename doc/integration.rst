@@ -13,8 +13,8 @@ function and port behaviour are defined in the Stromatolite-VXU Interface
 Specification, and its floorplan, clocking and budgets in the
 Stromatolite-VXU Block Specification.
 
-Every figure in these notes is a plan value until the sign-off run of both
-levels has measured it. Measured figures replace them in the README.
+Measured figures name the run that made them. The README holds the table of
+targets against the latest results.
 
 2. Hand-off views
 =================
@@ -22,53 +22,48 @@ levels has measured it. Measured figures replace them in the README.
 The views handed to the chip team are listed below. Timing views are given
 at the three corners of the kit (SS at 0.63 V and 100 C, TT at 0.70 V and
 25 C, FF at 0.77 V and 0 C). SS and FF are signed off, and TT is provided
-for chip-level estimates.
+for chip-level estimates. ``make views`` builds them into ``build/views``
+from the signed-off layouts, with a list (``MANIFEST.txt``) that names each
+file, its level, corner or mode, and the commit it was built from. The views
+are build products and are not kept in the repository.
 
 .. list-table::
    :header-rows: 1
-   :widths: 26 14 14 46
+   :widths: 22 16 62
 
    * - View
-     - Tile
-     - Top
-     - Notes
+     - Files
+     - Contents
    * - GDS
-     - Yes
-     - Yes
-     - The top's GDS contains the eight tile placements merged in.
+     - ``gds/``
+     - The tile, and the block with the eight tiles merged in.
    * - LEF abstract
-     - Yes
-     -
-     - Outline, pins and routing obstructions on M1 to M6.
+     - ``lef/``
+     - The tile (outline, pins, obstructions on M1 to M6), and the block
+       (outline, pins by edge and layer, obstructions on M1 to M9 outside
+       the supply pins, and the VDD and VSS pins on M9 under the bump
+       landings).
    * - Liberty timing model
-     - Yes
-     -
-     - SS, TT and FF, one corner per view.
+     - ``lib/``
+     - The tile and the block, at SS, TT and FF, each corner written in a
+       session of its own from an SDC without a driving cell on the clock
+       port, which would otherwise be counted into every arc.
    * - Netlist
-     - Yes
-     - Yes
-     - After scan stitching, clock tree and repair.
+     - ``verilog/``
+     - The tile and the block after scan, clock tree and ECO, and both in
+       one file (``vxu_with_tile.v``).
    * - SPEF
-     - Yes
-     - Yes
-     - Extracted from the routed layout, one file per corner.
+     - ``spef/``
+     - Sign-off's extraction of each level at each corner.
    * - SDC
-     - Yes
-     - Yes
-     - One per mode (``func`` and ``shift``).
-   * - Power and drop
-     -
-     - Yes
-     - Full-load, idle and two-tile power at SS, and the static IR map at
-       full load.
+     - ``sdc/``
+     - Each mode (``func`` and ``shift``) at both levels, with the port
+       budgets written against a named register near the mean arrival.
 
-``make abstract-tile`` builds the tile's views and ``make eco-top`` the
-top's layout from a clean checkout, and ``make signoff`` rebuilds both
-levels to GDS, ECOs included, and runs sign-off and the project's own checks
-on each. The
-views are build products and are not kept in the repository. Each Liberty
-model is written from an SDC that has no driving cell on the clock port,
-because that cell's delay would otherwise be counted into every arc.
+The block's model was compared with the top's own timing on every port arc
+at SS and FF (``make own-model-check``). The largest difference was 6.2 ps
+(instruction and AXI4-Lite hold at SS, with the model on the safe side),
+within the check's 10 ps.
 
 3. Abutment and pin order
 =========================
@@ -98,13 +93,28 @@ on M5, with ``clk`` and ``axi_clk`` at its centre.
 edge. They must come from one PLL, with every rising edge of ``axi_clk``
 aligned with every second rising edge of ``clk`` at the block pins, because
 paths between them are timed as synchronous and the block has no
-synchronizer. The block is built for an insertion delay of 550 ps from
-either pin to every flop (limit 600 ps) with a skew of 60 ps (limit
-100 ps). The port registers lie within 45 ps of the mean arrival, and the
-port budgets below count from that mean. The chip's tree should deliver the
-clock to the pin early enough that the block's mean arrival matches the
-neighbouring slices' port registers. In scan shift both pins are driven at
-100 MHz.
+synchronizer. Inside the block ``clk`` runs up a buffered trunk to the
+centre of the tile stack and down an equal binary tree to the four control
+channels, and ``axi_clk`` follows the same channels up and back, so both
+reach their registers after about the same insertion. In scan shift both
+pins are driven at 100 MHz.
+
+The insertion from each pin to the block's port registers is listed below
+(sign-off's mean arrival at the port registers, and flat timing for the
+range over all flops, run 013). The port budgets of section 9 count from
+the mean arrival. The chip's tree should deliver each clock to its pin early
+enough that this mean lines up with the neighbouring slices' port
+registers.
+
+===========  ======  ================  ================  ===================
+Clock        Corner  Port registers,   All flops (flat)  Port registers from
+                     mean arrival                        their mean (flat)
+===========  ======  ================  ================  ===================
+``clk``      SS      CLK_SS            501 to 545 ps     27.0 ps
+``clk``      FF      CLK_FF
+``axi_clk``  SS      AXI_SS            507 to 540 ps     20.0 ps
+``axi_clk``  FF      AXI_FF
+===========  ======  ================  ================  ===================
 
 5. Resets
 =========
@@ -145,10 +155,21 @@ The specification allows a static drop of 3% per rail at 1.25 times
 full-load power, which is 2.4% at full load. The drops of the two levels
 add, so the top is held to 2.0% from the bump landings to the tile pins and
 each tile to 0.4% from its pins to its rails. The package, the bumps and any
-drop above the bump landings are outside these figures. Full-load power was
-estimated at 80 to 120 mW at SS; sign-off measured 127.2 mW on the
-sustained run (run 011), with drops of 1.93% at the top and 0.18% in a tile
-on VSS, 2.62% summed at 1.25 times full load.
+drop above the bump landings are outside these figures. Sign-off measured
+the figures below at SS on the sustained run (runs 012 and 013); the maps
+are ``runs/drop_vxu_VDD.png``, ``runs/drop_vxu_VSS.png`` and the tile's
+``runs/drop_vxu_tile_VDD.png`` and ``runs/drop_vxu_tile_VSS.png``.
+
+=======  ================  ================  ==================================
+Level    VDD               VSS               Worst point
+=======  ================  ================  ==================================
+Top      TOP_VDD           TOP_VSS           TOP_WORST
+Tile     0.178%            0.166%            clock buffers at x = 134.4 um,
+                                             y = 13.5 to 13.8 um in the tile
+Summed   SUM_VDD           SUM_VSS           at 1.25 times full load
+=======  ================  ================  ==================================
+
+The block draws POWER_FULL at full load, IDLE_TEXT
 
 9. Timing at the block ports
 ============================

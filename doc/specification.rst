@@ -426,7 +426,9 @@ column (300 on M3 and 225 on M5), and this sets the column's routing load
 =======================
 
 The tile grid has M1 and M2 followpins, vertical M5 straps every 2.7 um and
-horizontal M6 straps every 5.4 um, and the M6 straps are its power pins. The
+horizontal M6 straps every 5.4 um, and the M6 straps are its power pins. At
+5.4 um the M5 straps gave a tile drop of 0.407% and at 4.05 um 0.296%,
+against 0.18% at 2.7 um and the share of 0.4% (runs 011 and 012). The
 top adds vertical M7 straps over the whole block, connected down to the tile
 pins and to the top's own M5 and M6 straps, and a wide M8 and M9 mesh under
 the bumps. In the stream columns beside each tile, the top's M6 sets lie in
@@ -456,8 +458,8 @@ Sum      2.4%       15.1 mV
 
 Full-load power was estimated at 80 to 120 mW at SS, or 1.1 to 1.7 W/mm²
 over the built outline. Sign-off measured 13.3 mW for one tile on the
-sustained run and 127.2 mW for the block, the eight tiles taking 106.5 mW
-(run 011). At 120 mW each VDD bump feeds about 12 mA over 5,000 um². A
+sustained run and 128.0 mW for the block, the eight tiles taking 106.7 mW
+(runs 012 and 013). At 120 mW each VDD bump feeds about 12 mA over 5,000 um². A
 first-order estimate treats the bump as a point source feeding a disc of the
 same area (40 um radius) through a sheet of Rs = 1.6 ohm per square (M9 with
 a quarter of the layer, M8 taken alike). The drop (I x Rs / 2 pi) x (ln(40
@@ -494,9 +496,10 @@ registers of the two rows (512 on each side) hang below those buffers in
 trees of the tree builder. Each column branch is padded with a chain of
 buffers until its registers' mean arrival matches that of its tiles'
 registers, taken as the arrival at the tile's clock pin plus the middle of
-the tile view's clock tree paths. The flow's estimates read a column branch
-35 ps slower, against the tiles' clock pins, than sign-off's extraction of
-the routed block, so the target is raised by 35 ps (record 013).
+the tile view's clock tree paths. The target is raised by 35 ps, a gap
+measured in flat timing of a build whose structure nets were timed without
+their wires. With the wires the column registers stand 19 ps after the
+tiles' registers, so the correction is larger than needed (record 013).
 
 The south strip hangs from a tap beside leaf 0, fed from the pair channel
 above it like the leaf, with one buffer down into the strip. ``axi_clk``
@@ -505,10 +508,9 @@ down through the same channels to the strip. Both branches therefore pass
 the same buffered M7 segments as the leaves. The strip's clock gates and its
 free registers, and those of ``axi_clk``, are then padded separately to the
 column registers' mean arrival, so that the port registers and the paths
-between the two clocks carry little offset. A chain of buffers in
-place of the M7 segments failed, because the flow's extraction reads those
-segments about a third slower than sign-off's, which put the strip 89 ps
-after the columns in sign-off (record 013).
+between the two clocks carry little offset. Because both pass the same kind
+of segments as the leaves, an error of the flow's wire estimates moves them
+with the columns rather than against them.
 
 The budgets at SS are compared with the built figures and the limits below
 (flat timing of the routed block, and the tile's own sign-off for its
@@ -518,16 +520,15 @@ tiles' registers in flat timing less the tile's own.
 ===================================  =======  ==============  ===========
 Figure                               Plan     Built           Limit
 ===================================  =======  ==============  ===========
-Insertion, pin to tile ``clk`` pin   330 ps   about 230 ps
+Insertion, pin to tile ``clk`` pin   330 ps   about 319 ps
 Insertion inside the tile            220 ps   197 ps
-Insertion, pin to any flop           550 ps   413 to 442 ps   600 ps
-Skew                                 60 ps    29.3 ps         100 ps
-Port registers from mean arrival     35 ps    12.5 ps         45 ps
+Insertion, pin to any flop           550 ps   501 to 545 ps   600 ps
+Skew                                 60 ps    44.2 ps         100 ps
+Port registers from mean arrival     35 ps    27.0 ps         45 ps
 ===================================  =======  ==============  ===========
 
-``axi_clk`` reaches its registers at 431 to 465 ps, with its port registers
-within 19.6 ps of their mean. That mean lies 27 ps after that of ``clk``,
-which the paths between the two clocks carry.
+``axi_clk`` reaches its registers at 507 to 540 ps, with its port registers
+within 20.0 ps of their mean, which lies 8 ps before that of ``clk``.
 
 The limit on port registers is sign-off's 5% of the 909 ps period. The clock
 pins of all registers are also held to sign-off's slew limit of 60 ps at the
