@@ -46,7 +46,8 @@ def power_of(path, workload):
     if not found:
         raise PowerError(f"{path}: cannot read '{total['text']}'")
     run, _, corner = found.groups()
-    if run != RUNS[workload]:
+    # The idle and two-tile runs are given as plusargs (+test=idle)
+    if run.lstrip("+") != RUNS[workload]:
         raise PowerError(f"{path} was measured on the run {run}, not {RUNS[workload]}; "
                          "the configuration needs the [vars] workload entry")
     if corner != CORNER:
