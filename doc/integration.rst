@@ -61,9 +61,13 @@ are build products and are not kept in the repository.
        budgets written against a named register near the mean arrival.
 
 The block's model was compared with the top's own timing on every port arc
-at SS and FF (``make own-model-check``). The largest difference was 6.2 ps
-(instruction and AXI4-Lite hold at SS, with the model on the safe side),
-within the check's 10 ps.
+at SS and FF (``make own-model-check``, run 013). Stream, instruction, reset,
+output and scan clock-to-output arcs agree within 6.0 ps. Two interfaces
+are off by more than the check's 10 ps, with the model pessimistic: the
+setup of ``s_axi_wstrb`` (by up to 24.8 ps at SS and 15.0 ps at FF) and of
+``scan_en`` against ``axi_clk`` (27.5 ps at SS, 17.1 ps at FF). Both end at
+the register file's byte clock gates; the cause has not been found, so the
+check fails and the model is to be used with that margin.
 
 3. Abutment and pin order
 =========================
@@ -110,10 +114,10 @@ registers.
 Clock        Corner  Port registers,   All flops (flat)  Port registers from
                      mean arrival                        their mean (flat)
 ===========  ======  ================  ================  ===================
-``clk``      SS      CLK_SS            501 to 545 ps     27.0 ps
-``clk``      FF      CLK_FF
-``axi_clk``  SS      AXI_SS            507 to 540 ps     20.0 ps
-``axi_clk``  FF      AXI_FF
+``clk``      SS      500.5 ps          501 to 545 ps     27.0 ps
+``clk``      FF      306.3 ps
+``axi_clk``  SS      491.4 ps          507 to 540 ps     20.0 ps
+``axi_clk``  FF      297.6 ps
 ===========  ======  ================  ================  ===================
 
 5. Resets
@@ -163,13 +167,18 @@ are ``runs/drop_vxu_VDD.png``, ``runs/drop_vxu_VSS.png`` and the tile's
 =======  ================  ================  ==================================
 Level    VDD               VSS               Worst point
 =======  ================  ================  ==================================
-Top      TOP_VDD           TOP_VSS           TOP_WORST
+Top      1.776%            1.937%            supply pins of tiles 7 and 6 at
+                                             x = 14.4 um, near the north end
 Tile     0.178%            0.166%            clock buffers at x = 134.4 um,
                                              y = 13.5 to 13.8 um in the tile
-Summed   SUM_VDD           SUM_VSS           at 1.25 times full load
+Summed   2.442%            2.628%            at 1.25 times full load
 =======  ================  ================  ==================================
 
-The block draws POWER_FULL at full load, IDLE_TEXT
+The block draws 128.0 mW at full load on the sustained run, of which the
+eight tiles take 106.7 mW and the top's own cells 21.3 mW. Idle it draws
+9.7 mW (7.6% of full load, target 15%), and with two tiles busy 39.1 mW
+(30.5%, target 40%), all at SS from sign-off's power of the final netlists
+(runs 012 and 013, ``make own-power-ratios``).
 
 9. Timing at the block ports
 ============================

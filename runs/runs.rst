@@ -29,6 +29,8 @@ Run  Level  Stage reached      WNS         TNS      Hold        Overflow  DRC   
 010  top    final, GDS         +74.9       0        +8.8        0         0      5001 (37,110)
 011  tile   ECO, GDS, views    +37.2       0        +5.4        3 adj.    0      3815 (27,481)
 011  top    ECO, GDS           +73.3       0        +8.1        0         0      5008 (37,370)
+012  tile   ECO, GDS, views    +29.2       0        +7.4        0         0      3816 (27,491)
+013  top    ECO, GDS           +55.8       0        +6.4        0         0      4909 (36,137)
 ===  =====  =================  ==========  =======  ==========  ========  =====  ================
 
 The cell count, where given, excludes fill and decap cells, and from run 007
@@ -53,3 +55,5 @@ The runs that decided something have a record of their own:
 - ``009-top-column-grid.rst``: drop in the stream columns, the top's clock arrivals
 - ``010-top-pin-cut-short.rst``: LVS short through the pin cut
 - ``011-edge-keepout-column-grid.rst``: edge keepout, column grid, tile drop and the top's hold ECO; sign-off of both levels
+- ``012-tile-route-capacity.rst``: global route capacity of the tile by layer, and the gate that stops on any overflow
+- ``013-top-clock-tree.rst``: the top's trunk and binary tree, padding of the columns, the strip and ``axi_clk``, and the cells the top adds
