@@ -58,4 +58,4 @@ ci-early-top:
 # The gate ahead of detailed routing must stop on the route of run 011
 .PHONY: ci-grt-gate-bad
 ci-grt-gate-bad:
-	! $(call no_overflow_log,tests/cases/grt_gate/overflow_left.log)
+	! $(call no_overflow_log,tests/cases/grt_gate/overflow_left.txt)

@@ -13,7 +13,7 @@ read_spef $::env(VIEWS_SPEF)
 
 # The port budgets count from the mean clock arrival of this layout at SS.
 # Writing them out names the register that stands for that mean, so the file
-# reads without the sign-off helper.
+# reads in any timer without the sign-off command's SDC procedures.
 set ::clock_tree_built 1
 read_sdc $::env(VIEWS_MODE_SDC)
 set_propagated_clock [all_clocks]
