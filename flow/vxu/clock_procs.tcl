@@ -195,28 +195,13 @@ proc pad_branch { driver pin names target } {
     set step [expr { $now - $last }]
   }
   if { $pad != "" } {
-    set best [list [expr { abs($target - $now) }] [$pad getName] $master]
-    foreach size $sizes {
-      replace_cell [$pad getName] $size
-      estimate_parasitics -placement
-      set miss [expr { abs($target - [mean_arrival $names]) }]
-      if { $miss < [lindex $best 0] } {
-        set best [list $miss [$pad getName] $size]
-      }
-    }
+    set best [nearest_size $pad $sizes $names $target [list [expr { abs($target - $now) }] [$pad getName] $master]]
     replace_cell [$pad getName] $master
   }
   # One pad more, of each size, for a branch still short
   if { $target > $now } {
     set extra [pad_ahead $driver $pin $master $index]
-    foreach size $sizes {
-      replace_cell [$extra getName] $size
-      estimate_parasitics -placement
-      set miss [expr { abs($target - [mean_arrival $names]) }]
-      if { $miss < [lindex $best 0] } {
-        set best [list $miss [$extra getName] $size]
-      }
-    }
+    set best  [nearest_size $extra $sizes $names $target $best]
     if { [lindex $best 1] != [$extra getName] } {
       unpad_ahead $driver $pin $extra
     } else {
@@ -231,6 +216,20 @@ proc pad_branch { driver pin names target } {
   utl::info FLW 942 [format "%s: %d pads, mean arrival %.1f to %.1f ps, target %.1f ps" \
     $driver $index $before $now $target]
   return $now
+}
+
+# Tries each size on pad and returns {miss name size} of the nearest arrival
+# to target, or best where none comes nearer
+proc nearest_size { pad sizes names target best } {
+  foreach size $sizes {
+    replace_cell [$pad getName] $size
+    estimate_parasitics -placement
+    set miss [expr { abs($target - [mean_arrival $names]) }]
+    if { $miss < [lindex $best 0] } {
+      set best [list $miss [$pad getName] $size]
+    }
+  }
+  return $best
 }
 
 # Takes the pad just ahead of driver's input pin out again
