@@ -33,7 +33,8 @@ hold on one stream input by 11.9 ps, and the block's timing model is off by
 more than its check allows on two `axi_clk` setup arcs (see the open items).
 
 The figures below come from commit 7b11ed7 (the later commits change only
-documents, pictures and the own checks' scripts and targets), with the
+documents, pictures, the own checks' scripts and targets, and a refactor of
+the padding procedure whose rerun padded every branch identically), with the
 layouts of run 012 (tile) and run 013 (top), built and signed off step by
 step in one build folder. One `make signoff` from a clean checkout with an
 empty `build/` has not yet been run on these layouts (see the open items).
