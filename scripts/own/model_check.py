@@ -252,7 +252,11 @@ def path_figure(port, side, block):
     if check is None:
         return None
     stop = capture.index(check)
-    pin = next(row for row in reversed(capture[:stop]) if "(" in row[2] and "clock" not in row[2])
+    # The last pin ahead of the check. Rows of the timer's own ("clock
+    # network delay", "clock reconvergence pessimism") start with "clock";
+    # an instance name may hold the word, as the register file's clock
+    # gates do (u_clock_gate), and is a pin all the same.
+    pin = next(row for row in reversed(capture[:stop]) if "(" in row[2] and not row[2].startswith("clock "))
     latency = pin[1] - edge[1]
     data = rows[arrival][1] - external[1]
     if kind == "max":
