@@ -10,9 +10,21 @@ it (sizes and pin counts against the floorplan, budgets across the boundary
 and the corners, the clock and power plans, and the design's own hazards).
 The faults found, and what was done about each, are listed below.
 
+The last column names what covers each fix at release 1.0. A run given as
+``test=NAME`` is a run of the testbench under the name that the sign-off
+bench gives it. Both levels run all twelve runs on the RTL in their
+``bench`` check, as ``make ci-bench-tile`` and ``make ci-bench-top`` also
+do, and on their netlists in their ``gatesim`` check, with the tile's
+netlist in place of its RTL at the tile level. The top's idle run is
+``test=idle,idle_carry``. Sign-off checks are named as in the sign-off
+report, by level and check (``vxu_tile`` for the tile, ``vxu`` for the
+top), and the project's own checks by their make targets. ``make signoff``
+runs the sign-off of both levels and ``make own-checks``, and its run on the
+release commit is record 014.
+
 .. list-table::
    :header-rows: 1
-   :widths: 7 33 8 30 22
+   :widths: 7 27 8 26 32
 
    * - No.
      - Failing case
@@ -26,7 +38,11 @@ The faults found, and what was done about each, are listed below.
      - High
      - The gate enable includes the tile's valid bit in the dispatch
        register. The enable path is a named critical path.
-     - bursts run, placed timing of the enable path at SS
+     - ``test=bursts``, with bursts to each tile and to all tiles after idle
+       gaps of 1 to 50 cycles, both shorter and longer than the gate's window.
+       ``vxu:slack`` at SS, whose paths include the enable path from the
+       dispatch register to each tile's clock gate, and
+       ``make own-flat-timing``.
    * - DR-2
      - Gates were closed during reset, so the tiles' synchronous reset never
        arrived and stale write enables overwrote departing halves. A cleared
@@ -37,8 +53,12 @@ The faults found, and what was done about each, are listed below.
        counter covers the decode edge to the edge that clears the last write
        enable (13, 18 with two ALUs, 16 more for a load). A cleared tile
        enable blocks only new dispatches.
-     - Four-state run, gate enable simulation from random starts,
-       core_reset, axi_reset and tile_enable runs
+     - ``make own-xcheck``, in which every run of the top starts from unknown
+       values and no control or stream output may be unknown after reset.
+       ``vxu:gatesim``, from three random starts and from all ones.
+       ``test=core_reset``, ``test=axi_reset`` and ``test=tile_enable``, with
+       ``test=bursts`` for the counter's length after a compute instruction
+       and ``test=activation`` for that after a load.
    * - DR-3
      - Software wrote the table while tiles were disabled or in reset, the
        tiles never loaded it, and AXI reads returned the correct master copy,
@@ -46,7 +66,10 @@ The faults found, and what was done about each, are listed below.
      - High
      - AXI writes reach only the master table, and a load instruction copies
        it to the tiles in its mask at defined edges.
-     - activation run, core_reset run with a reset during a load
+     - ``test=activation``, with loads to every tile, writes racing the copy
+       and a core reset during a load. ``test=tile_enable``, with a load for
+       disabled tiles. ``test=core_reset`` and ``test=axi_reset``, each with a
+       reset during a load. Each run then checks every segment on every tile.
    * - DR-4
      - A segment spans two AXI words, and the activation read breakpoint,
        slope and intercept in different cycles, so an update could land half
@@ -54,22 +77,27 @@ The faults found, and what was done about each, are listed below.
      - Medium
      - Tables change only by load instruction at defined edges, and the
        search stage latches the selected slope and intercept.
-     - activation run, checked against the model's table at every edge
+     - ``test=activation``, with writes racing the copy and activations in
+       flight across a load. Each result is compared at its edge with the
+       reference model, whose tile tables change at the load's defined edges.
    * - DR-5
      - With two-flop synchronizers the first accepting cycle after reset
        depended on phase, and the AXI valid outputs stayed high into a reset.
      - Medium
      - Both resets are synchronous inputs registered at the edge. Ready and
        valid outputs fall from the first edge that samples the reset.
-     - core_reset and axi_reset runs, each with an access at the first
-       accepting edge
+     - ``test=core_reset``, with an instruction at the first accepting edge,
+       and ``test=axi_reset``, with a read waiting for the first accepting
+       edge and a write completing into a reset. ``vxu:slack`` in the
+       functional mode, with the resets' input budgets.
    * - DR-6
      - A ReLU table has slope 0 in segment 0, and an input of minus infinity
        gave 0 x inf = NaN instead of 0.
      - Medium
      - A zero slope yields the intercept. Special values are defined at
        every stage.
-     - special run
+     - ``test=special``, with zero and subnormal slopes under infinite and NaN
+       inputs, and multiply-add results fed to the activation.
    * - DR-7
      - The south strip hung from the first tap without padding, about 190 ps
        ahead of the tiles, and the instruction registers lay about 180 ps
@@ -78,15 +106,21 @@ The faults found, and what was done about each, are listed below.
      - The south strip and the ``axi_clk`` tree pass the same buffered M7
        segments as the leaves and are padded to the column registers' mean
        arrival, each clock gate separately.
-     - Own flat clock check (port registers and skew at SS), sign-off port
-       skew at both levels, clock report of the top (record 013)
+     - ``make own-clock-tree``, flat at SS, with the port registers of ``clk``
+       and of ``axi_clk`` within 45 ps of their mean. ``vxu:clocks`` and
+       ``vxu_tile:clocks``. ``make clock-report-top``, with the arrival by
+       register group (record 013).
    * - DR-8
      - Every tile received the same broadcast with no index, so a tile whose
        gate was still open executed an instruction masked for another.
      - Medium
      - Dispatch sends each tile its own valid bit (mask bit and tile
        enable).
-     - tile_enable run with single-tile masks, random run
+     - ``test=tile_enable``, with single-tile masks on each tile and
+       instructions for disabled tiles, ``test=bursts``, with bursts to one
+       tile at a time, and ``test=random``, with random masks. A tile that
+       acted on another tile's instruction would change a passing word, and
+       every run compares each passing word at every edge.
    * - DR-9
      - With a stock grid's sheet resistance and bumps of one net 70 um
        apart, the top's drop came to 2.3% to 6.2% at 80 to 120 mW, above
@@ -95,15 +129,21 @@ The faults found, and what was done about each, are listed below.
      - The M8 and M9 mesh gives each net at least a quarter of each layer,
        fed over the bump landings. The shares are 2.0% for the top and 0.4%
        for the tile (2.4% in all).
-     - Sign-off drop at both levels with bump sources, script summing
-       the levels at 1.25 x full load
+     - ``vxu:ir`` (``drop/VDD`` and ``drop/VSS``, at most 2.0%, fed at the
+       bump landings) and ``vxu_tile:ir`` (at most 0.4%), both at the power of
+       ``test=workload``. ``vxu:grid``. ``make own-ir-sum``, which adds the
+       levels' drops at 1.25 x full load and holds the sum to 3%.
    * - DR-10
      - An outline sized from the synthesis without scan came to about 65%
        once scan flops, port buffers, repeaters and taps were placed.
      - Medium
-     - Utilization is defined on the placed tile with those cells, and the
-       tile is 160.0 x 44.3 um.
-     - Floorplan check of placed utilization in CI
+     - Utilization is defined on the placed tile with those cells. The first
+       placement set the tile at 160.0 x 38.88 um (144 rows, 60.5%), in place
+       of the plan's 160.0 x 44.3 um.
+     - ``make check-floorplan-tile``, which holds the placed utilization
+       within 2.5 points of 60%. It runs in ``make place-tile`` and so in
+       ``make ci`` (``ci-place``). ``vxu_tile:goals``, with ``die_area_um2``
+       at most 6,221 um².
    * - DR-11
      - ``e_in`` fed both the operand register and the feedthrough with
        different top shares, so each level closed to its own number while
@@ -111,7 +151,10 @@ The faults found, and what was done about each, are listed below.
      - Medium
      - One budget per tile pin, with each path's shares adding to the period
        and the uncertainty counted once.
-     - Flat timing script at every corner and mode
+     - ``make own-flat-timing``, with both levels linked flat, setup and hold
+       in both modes at SS, TT and FF, and the worst paths into and out of the
+       tiles. ``vxu_tile:slack`` against the one budget of each tile pin, and
+       ``vxu:slack`` on the tile's timing views.
    * - DR-12
      - A folded trunk put the taps 208 to 389 um from the pin, so the leaves
        were far from equal.
@@ -119,8 +162,10 @@ The faults found, and what was done about each, are listed below.
      - Tiles are paired around control channels, the lower one mirrored. A
        trunk runs to the stack centre and a binary tree of equal 45.6 um M7
        segments reaches every leaf at 343.7 um from the pin.
-     - Clock report of the top with the routed length of each segment,
-       own flat clock check (record 013)
+     - ``make clock-report-top``, with the arrival by register group and the
+       routed length by layer of each net of the trunk and tree (record 013).
+       ``make own-clock-tree``, with insertion and skew flat at SS.
+       ``vxu:clocks``.
    * - DR-13
      - With two ALUs a one-operation instruction takes 17 cycles, against
        13 through one ALU.
@@ -128,7 +173,10 @@ The faults found, and what was done about each, are listed below.
      - None. Every instruction passes both ALUs, and one fixed latency
        within 13 + 5 = 18 is kept, because a latency that varied with the
        operation would let results meet on a departing half.
-     - Every run asserts the exact edge of each result
+     - Every run of the bench at both levels. The bench compares each
+       departing half at every edge with the reference model, so a result at
+       any other edge fails the run. ``test=workload`` gives the latency as
+       ``bench_latency_cycles`` (17).
 
 The review also found that the functional-mode entry for ports outside the
 named interfaces gives only a driver and a load. The resets therefore get
@@ -143,7 +191,7 @@ are listed below.
 
 .. list-table::
    :header-rows: 1
-   :widths: 7 33 8 30 22
+   :widths: 7 27 8 26 32
 
    * - No.
      - Failing case
@@ -157,8 +205,9 @@ are listed below.
      - High
      - The counter reloads with the larger of its decremented value and the
        new count (Interface Specification, section 13).
-     - activation run, a load followed by one instruction and then idle at
-       every spacing from 0 to 16 cycles
+     - ``test=activation``, with a load and then one instruction at every gap
+       of 0 to 16 cycles. After each, ``STATUS`` and an idle counter are read,
+       which show whether the tile clock ran to the end of the load's window.
    * - DR-15
      - Two coefficient loads less than 16 cycles apart had no defined
        outcome.
@@ -166,14 +215,20 @@ are listed below.
      - A load that arrives while another is streaming is ignored
        completely. Dispatch sends the entry index and a load enable per tile
        with every beat, so the tiles keep no count (section 12.1).
-     - activation run, loads 4 and 16 cycles apart
+     - ``test=activation``, with 15 loads on the edges after an accepted one,
+       all ignored, and a load 16 edges after an accepted one, which is taken.
+       A sweep of every segment on every tile follows each case.
+       ``test=random``, with loads among random instructions.
    * - DR-16
      - The multiply-add had no defined source for its FP32 addend.
      - Medium
      - Operand C is a selected 32-bit half of the lane's captured words. A
        second ALU takes the first ALU's result as ``x`` with the same B and
        C (sections 5 and 6.1).
-     - random and special runs
+     - ``test=chain``, with every pair of operations in the two ALUs and two
+       multiply-adds in a row on special values. ``test=random``, with all
+       operand C sources, and ``test=special``, with multiply-add corners
+       through both ALUs.
    * - DR-17
      - The tile is hardened once, so the mirrored lower tile of each pair
        and the upright upper tile present their side pins in opposite lane
@@ -184,5 +239,8 @@ are listed below.
      - No change to the tile. The arriving and departing registers of each
        row are placed by the stream column between the block pin and the
        tile pin, so the reversal is absorbed in the column's one-cycle hop.
-     - placed timing of the hop paths at both levels, and the flat timing
-       script
+     - ``vxu:slack`` (setup at SS, hold at FF) of the hops between the column
+       registers and the tile pins, on the tile's timing views, and
+       ``vxu_tile:slack`` against the same pins' budgets.
+       ``make own-flat-timing``. ``vxu:routing`` and ``vxu:lvs`` for the
+       reversed wires in the columns.
