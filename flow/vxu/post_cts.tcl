@@ -16,13 +16,9 @@ estimate_parasitics -placement
 # port registers and the paths between the two clocks see no offset: first
 # the root, up to the latest of its clock gates' registers, then each gate
 # and the free registers on their own.
-# The target is raised by 35 ps, the gap between the column registers and
-# the tiles' own in flat timing at SS of a build whose structure nets shared
-# their buffers' names, so that sign-off timed them without their wires.
-# With the wires the columns stand 19 ps after the tiles (record 013).
 source [file join [file dirname [info script]] clock_procs.tcl]
 set tiles     [tile_instances]
-set insertion [expr { [tile_insertion] + 35.0 }]
+set insertion [tile_insertion]
 set columns   {}
 dict for {column group} $::clock_tree_groups {
   lassign $group first pins
