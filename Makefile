@@ -439,15 +439,25 @@ FORCE:
 # Sign-off
 # ------------------------------------------------------------------------------
 # Every level from a clean checkout to GDS, ECOs included, then the sign-off
-# command at each level, tile first, the project's own checks and the
-# hand-off views. Each step runs even when an earlier one fails; the target
-# fails if any did.
+# command at each level with the release bars (nothing may be open), the
+# project's own checks and the hand-off views. Steps that read nothing of
+# each other run side by side: the tile's sign-off beside the top's layout,
+# and the power runs of the other workloads beside the top's sign-off. The
+# layouts keep their own thread counts, so they come out the same either
+# way. Each step runs even when an earlier one fails; the target fails if
+# any did.
+SIGNOFF_FLAGS ?= --release
+SIGNOFF_LOGS  := build/logs
+
 .PHONY: signoff
-signoff: abstract-tile eco-top
-	status=0; \
-	signoff run signoff/vxu_tile.toml -j $(NUM_CORES) || status=1; \
-	signoff run signoff/vxu.toml -j $(NUM_CORES) || status=1; \
-	$(MAKE) --no-print-directory own-power-runs || status=1; \
+signoff: abstract-tile
+	@mkdir -p $(SIGNOFF_LOGS); status=0; \
+	$(MAKE) --no-print-directory eco-top > $(SIGNOFF_LOGS)/eco-top.log 2>&1 & top=$$!; \
+	signoff run signoff/vxu_tile.toml $(SIGNOFF_FLAGS) -j $(NUM_CORES) || status=1; \
+	wait $$top || { status=1; echo "top layout failed"; }; tail -n 20 $(SIGNOFF_LOGS)/eco-top.log; \
+	$(MAKE) --no-print-directory own-power-runs > $(SIGNOFF_LOGS)/power-runs.log 2>&1 & power=$$!; \
+	signoff run signoff/vxu.toml $(SIGNOFF_FLAGS) -j $(NUM_CORES) || status=1; \
+	wait $$power || { status=1; echo "power runs failed"; }; grep -h "SIGNOFF" $(SIGNOFF_LOGS)/power-runs.log; \
 	$(MAKE) --no-print-directory own-checks || status=1; \
 	$(MAKE) --no-print-directory views-files || status=1; \
 	exit $$status
