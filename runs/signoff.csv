@@ -4,18 +4,18 @@ vxu,bench_latency_cycles,17
 vxu,bench_results_per_cycle,16
 vxu,bench_window_end_ns,2895.62
 vxu,bench_window_start_ns,148.33
-vxu,cell_area_um2,4909.04
+vxu,cell_area_um2,4837.5
 vxu,core_area_um2,70193.7
 vxu,die_area_um2,70213.8
 vxu,excepted_endpoints,0
 vxu,exceptions,2
-vxu,hold_slack_ns,0.006432
+vxu,hold_slack_ns,0.006323
 vxu,period_ns,0.909
-vxu,power_mw,127.989
-vxu,setup_slack_ns,0.0558
+vxu,power_mw,21.0111
+vxu,setup_slack_ns,0.119174
 vxu,synth_cells,15032
 vxu,timed_endpoints,33094
-vxu,wire_length_um,211302
+vxu,wire_length_um,209010
 vxu_tile,bench_cycles,3211
 vxu_tile,bench_latency_cycles,17
 vxu_tile,bench_results_per_cycle,16
