@@ -37,7 +37,7 @@ release commit is record 014.
        burst was lost.
      - High
      - The gate enable includes the tile's valid bit in the dispatch
-       register. The enable path is a named critical path.
+       register. The enable path is timed with every other path.
      - ``test=bursts``, with bursts to each tile and to all tiles after idle
        gaps of 1 to 50 cycles, both shorter and longer than the gate's window.
        ``vxu:slack`` at SS, whose paths include the enable path from the

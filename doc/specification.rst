@@ -225,8 +225,8 @@ Interface Specification, section 13.
 The enable path runs from the dispatch register in the south strip to the
 gate at the leaf, up to about 385 um away. The gate's clock arrives about
 220 ps before the dispatch register's clock (section 9), which leaves the
-path 909 - 220 - 30 = 659 ps less the gate's setup. It is a named critical path
-and is checked in each placed timing run.
+path 909 - 220 - 30 = 659 ps less the gate's setup. It is timed with every
+other path at each stage and in sign-off, and is not reported on its own.
 
 5.2 Stage gates in the tile
 ---------------------------
@@ -666,7 +666,8 @@ runs are listed below.
        operands and all operand C sources.
    * - activation
      - Table writes, loads to each tile and checked activations, activation
-       during a load, two loads 4 and 16 cycles apart, and a load followed
+       during a load, a load on each of the 15 edges after an accepted load
+       (each ignored) and one 16 edges after it (taken), and a load followed
        by one instruction and then idle at every spacing from 0 to 16 cycles.
    * - axi
      - Register map, handshakes in all orders, held responses, byte strobes,
@@ -696,8 +697,9 @@ own scripts cover the rest:
 * A scan shift simulation that shifts a pattern through each of the 41
   chains in the shift mode.
 * A short four-state simulation in which no control output is unknown after
-  reset, and a simulation of the tile gate enables from random and all-ones
-  starting states.
+  reset. The tile gate enables from random and all-ones starting states are
+  covered by sign-off's gate-level simulation, which starts every run from
+  both.
 * Flat timing across both levels at all corners and modes.
 * Insertion delay and skew from the block pin to every flop.
 * SLVT share per level, tile utilization and channel widths.
