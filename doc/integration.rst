@@ -90,6 +90,160 @@ Specification, section 3).
 The instruction, AXI4-Lite, clock, reset and scan pins are on the south edge
 on M5, with ``clk`` and ``axi_clk`` at its centre.
 
+Every position and size in this section is taken from the top's routed
+layout of run 013, whose pins are those of the block's LEF abstract.
+
+3.1 Stream pins on the west and east edges
+------------------------------------------
+
+Each of the two edges has 2,048 stream pins, 256 beside each tile row, and
+the north edge has none. Each pin touches the edge and reaches into the
+block by its length. The pin shapes of the two layers are listed below.
+
+=====  ========  ========  ============  ==================  =================
+Layer  Width     Length    West, x (um)  East, x (um)        Track centres, y
+=====  ========  ========  ============  ==================  =================
+M4     0.024 um  0.084 um  0 to 0.084    181.516 to 181.600  0.012 + 0.048k um
+M6     0.032 um  0.070 um  0 to 0.070    181.530 to 181.600  0.016 + 0.064k um
+=====  ========  ========  ============  ==================  =================
+
+The pins are not on a uniform pitch. Each row's 256 pins are spread over
+about 38.3 um at an average spacing of 0.150 um, and each pin is centred on
+a track of its layer, so neighbouring pins lie 0.012 to 1.076 um apart.
+Pins on the same layer are at least 0.096 um apart on M4 and 0.128 um apart
+on M6. A neighbouring slice therefore takes the height of each pin from the
+block's LEF abstract rather than from a pitch.
+
+Within a row the bit index rises from south to north, and the southmost pin
+of row ``t`` carries bit ``128t``. The arriving and departing bits of one
+index lie next to each other and change places at every index, and the
+layers alternate from M4 at the south of each row. Going north, row ``t``
+thus holds arriving bit ``128t`` on M4, departing bit ``128t`` on M6,
+departing bit ``128t+1`` on M4 and arriving bit ``128t+1`` on M6, and so on
+up to arriving bit ``128t+127`` on M6 at the north end. The arriving port
+(``stream_e_in`` on the west, ``stream_w_in`` on the east) has its even bits
+on M4 and its odd bits on M6, and the departing port (``stream_w_out`` on
+the west, ``stream_e_out`` on the east) the reverse. Bit ``b`` of the
+arriving port has the same height and layer on both edges, and so has bit
+``b`` of the departing port. The west neighbour places its pin that drives
+``stream_e_in[b]`` and its pin that receives ``stream_w_out[b]`` at the
+heights and on the layers of those block pins, and the east neighbour does
+the same for ``stream_w_in[b]`` and ``stream_e_out[b]``.
+
+The y range of each tile row's pins is listed below, from the lower edge of
+its southmost pin to the upper edge of its northmost pin, for the whole row
+and for each lane. It is the same on both edges. Lane ``2t`` takes bits
+``128t`` to ``128t+63`` of each port and lane ``2t+1`` the bits above them.
+
+===  ===========  ==================  ==================  ==================
+Row  Bits         All pins (um)       Lane ``2t`` (um)    Lane ``2t+1`` (um)
+===  ===========  ==================  ==================  ==================
+0    0 to 127     27.312 to 65.632    27.312 to 46.432    46.512 to 65.632
+1    128 to 255   74.304 to 112.608   74.304 to 93.408    93.504 to 112.608
+2    256 to 383   118.560 to 156.896  118.560 to 137.696  137.808 to 156.896
+3    384 to 511   165.552 to 203.872  165.552 to 184.672  184.752 to 203.872
+4    512 to 639   209.808 to 248.160  209.808 to 228.960  229.056 to 248.160
+5    640 to 767   256.800 to 295.136  256.800 to 275.936  276.048 to 295.136
+6    768 to 895   301.104 to 339.424  301.104 to 320.224  320.304 to 339.424
+7    896 to 1023  348.048 to 386.400  348.048 to 367.200  367.296 to 386.400
+===  ===========  ==================  ==================  ==================
+
+3.2 Pins on the south edge
+--------------------------
+
+The other 258 pins are on the south edge, all on M5, each 0.024 um wide and
+0.084 um long from y = 0, centred on an M5 track (x = 0.012 + 0.048k um).
+Within a group they lie 0.432 to 1.008 um apart, mostly 0.48 um. The groups
+are listed below from west to east, with the x range from the west side of
+the first pin to the east side of the last.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 62 8 30
+
+   * - Ports, in order from west to east
+     - Pins
+     - x (um)
+   * - ``scan_in`` and ``scan_out`` of chains 32 to 35
+     - 8
+     - 1.008 to 4.776
+   * - ``scan_in`` and ``scan_out`` of chains ``4t`` (chain 0 of each
+       tile)
+     - 16
+     - 26.784 to 34.152
+   * - ``scan_en``
+     - 1
+     - 49.488 to 49.512
+   * - ``instr_data[63:29]``
+     - 35
+     - 49.968 to 66.696
+   * - ``scan_in`` and ``scan_out`` of chains ``4t+1`` (chain 1 of
+       each tile)
+     - 16
+     - 67.104 to 74.424
+   * - ``instr_data[28:0]``, ``instr_valid``
+     - 30
+     - 75.072 to 89.352
+   * - ``rst_n``
+     - 1
+     - 89.808 to 89.832
+   * - ``clk``
+     - 1
+     - 90.288 to 90.312
+   * - ``axi_clk``
+     - 1
+     - 91.296 to 91.320
+   * - ``axi_rst_n``
+     - 1
+     - 91.776 to 91.800
+   * - Write address: ``s_axi_awready``, ``s_axi_awvalid``,
+       ``s_axi_awaddr[0:11]``
+     - 14
+     - 92.256 to 98.952
+   * - Write data: ``s_axi_wready``, ``s_axi_wvalid``, ``s_axi_wdata[0:12]``
+     - 15
+     - 99.504 to 106.392
+   * - ``scan_in`` and ``scan_out`` of chains ``4t+2`` (chain 2 of
+       each tile)
+     - 16
+     - 106.800 to 114.168
+   * - Write data: ``s_axi_wdata[13:31]``, ``s_axi_wstrb[0:3]``
+     - 23
+     - 114.576 to 125.448
+   * - Write response: ``s_axi_bready``, ``s_axi_bvalid``,
+       ``s_axi_bresp[0:1]``
+     - 4
+     - 125.904 to 127.512
+   * - Read address: ``s_axi_arready``, ``s_axi_arvalid``,
+       ``s_axi_araddr[0:11]``
+     - 14
+     - 127.968 to 134.328
+   * - Read data: ``s_axi_rready``, ``s_axi_rvalid``, ``s_axi_rdata[0:21]``
+     - 24
+     - 134.784 to 146.088
+   * - ``scan_in`` and ``scan_out`` of chains ``4t+3`` (chain 3 of
+       each tile)
+     - 16
+     - 146.784 to 154.488
+   * - Read data: ``s_axi_rdata[22:31]``, ``s_axi_rresp[0:1]``
+     - 12
+     - 154.896 to 160.392
+   * - ``scan_in`` and ``scan_out`` of chain 40
+     - 2
+     - 160.848 to 161.352
+   * - ``scan_in`` and ``scan_out`` of chains 36 to 39
+     - 8
+     - 177.168 to 180.600
+
+Bus bits follow the order of the ranges given, so ``instr_data`` has bit 0
+at its east end, beside ``instr_valid``, and every AXI4-Lite bus has bit 0
+at its west end. In each scan group the chains rise from west to east, and
+each chain's ``scan_in`` pin lies just west of its ``scan_out`` pin.
+
+Every signal pin of the block's LEF abstract is in one of these two
+sections (4,096 stream pins and 258 south pins). The only other pins are
+VDD and VSS on M9 under the bump landings (section 2).
+
 4. Clocks
 =========
 
@@ -141,6 +295,31 @@ the top's core-domain flops and chain 40 through its ``axi_clk`` flops
 (Interface Specification, section 10). In shift, ``scan_en`` is held high,
 which forces every clock gate on, and both clocks run at 100 MHz. In
 functional operation ``scan_en`` must be held low.
+
+The block has 41 chains, and chain ``n`` runs from ``scan_in[n]`` to
+``scan_out[n]``. Chain ``4t+j`` (``t`` = 0 to 7, ``j`` = 0 to 3) is chain
+``j`` of tile ``t`` and holds no flop of the top. Chains 0 to 39 shift on
+``clk`` and chain 40 on ``axi_clk``, both at 100 MHz. The pin of each port
+is given in section 3.2.
+
+The length of each chain is listed below. A chain marked inverted has an odd
+number of inversions along it, so ``scan_out`` presents the complement of
+the bit shifted in.
+
+======================================  =====  ===========  ===============
+Chains                                  Flops  Clock        At ``scan_out``
+======================================  =====  ===========  ===============
+``4t``, ``4t+1``, ``4t+2`` (24 chains)  1,122  ``clk``      as shifted in
+``4t+3`` (8 chains)                     1,123  ``clk``      inverted
+32, 33, 34, 36, 37, 38                  571    ``clk``      inverted
+35, 39                                  572    ``clk``      as shifted in
+40                                      1,122  ``axi_clk``  as shifted in
+======================================  =====  ===========  ===============
+
+The lengths were traced through the netlists of run 013 from each
+``scan_in`` pin to its ``scan_out`` pin. The chains hold all 41,604 flops of
+the block (35,912 in the tiles and 5,692 in the top), and a full load or
+unload takes 1,123 shift edges, 11.23 us at 100 MHz.
 
 7. Power grid and bumps
 =======================
@@ -232,3 +411,39 @@ streams and 10 fF elsewhere. The reset budgets are the project's own and
 follow the instruction and AXI ports. ``scan_en`` is held at 0 by case
 analysis in the functional mode. In the shift mode every port has 3.0 ns in
 and out of the 10 ns period.
+
+10. What was not checked
+========================
+
+The block's sign-off and the project's own checks leave out the items
+below. The chip's own checks must cover them where they matter.
+
+* **DRC coverage.** Sign-off's DRC deck runs on a drawn subset of the die's
+  10 um windows, 149 of the top's 741 in run 013 and 36 of the tile's 64 on
+  the tile of run 012. The other windows were not checked.
+* **DRC rules not judged.** Markers in the rules that the kit's stock blocks
+  also break are counted but not judged. The tile of run 012 has 25,855 such
+  markers in 10 rules.
+* **LVS.** No LVS with device extraction was run, as the kit has no LVS
+  deck. Sign-off's own check compares each cell's layout with the library's,
+  traces the metal and vias of the GDS to every pin for opens, shorts and
+  pin labels, and checks that every n-well reaches a tap.
+* **Antenna.** No antenna check was run at either level. The kit has no
+  antenna rules, sign-off reports the check as not applicable (run 011), and
+  the block's LEF abstract carries no antenna data on its pins.
+* **Power.** Only static IR drop was analysed, with ideal supplies at the
+  bump landings (section 8). Dynamic drop and electromigration were not
+  checked, and the kit's technology LEF gives no current limits for its
+  wires and vias.
+* **On-chip variation.** Timing covers on-chip variation only by the flat
+  derates of the SDC, 5% early and late on cell and net delays in both modes
+  at both levels.
+* **Parasitic corners.** Each level is extracted with one set of RC rules,
+  so its SPEF is the same at SS, TT and FF and the corners differ in cell
+  delay only.
+* **Timing model at TT.** The block's Liberty model was compared with the
+  top's own timing at SS and FF only (section 2).
+* **Manufacturing test.** The chains are shifted in a simulation of the
+  netlists without cell delays, which confirms each chain's length. No
+  capture cycle was simulated, and no ATPG pattern set or fault coverage is
+  given.
