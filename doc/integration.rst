@@ -21,8 +21,8 @@ targets against the latest results.
 
 The views handed to the chip team are listed below. Timing views are given
 at the three corners of the kit (SS at 0.63 V and 100 C, TT at 0.70 V and
-25 C, FF at 0.77 V and 0 C). SS and FF are signed off, and TT is provided
-for chip-level estimates. ``make views`` builds them into ``build/views``
+25 C, FF at 0.77 V and 0 C), and sign-off times the block at all three.
+``make views`` builds them into ``build/views``
 from the signed-off layouts, with a list (``MANIFEST.txt``) that names each
 file, its level, corner or mode, and the commit it was built from. The views
 are build products and are not kept in the repository.
@@ -54,7 +54,8 @@ are build products and are not kept in the repository.
        one file (``vxu_with_tile.v``).
    * - SPEF
      - ``spef/``
-     - Sign-off's extraction of each level at each corner.
+     - Sign-off's extraction of each level, one file for each corner. The
+       same RC rules serve every corner, so the three files are equal.
    * - SDC
      - ``sdc/``
      - Each mode (``func`` and ``shift``) at both levels, with the port
@@ -84,8 +85,8 @@ top's layout.
 
 The stream ports are budgeted at 320 ps in and out because the neighbours
 abut, so each side owns only the wire on its own side of the edge. Every
-stream port is registered at the edge of the block (Interface
-Specification, section 3).
+stream word is registered on arrival and again on departure, one edge
+later (Interface Specification, section 3.1).
 
 The instruction, AXI4-Lite, clock, reset and scan pins are on the south edge
 on M5, with ``clk`` and ``axi_clk`` at its centre.
@@ -405,11 +406,24 @@ block's port registers, and the setup uncertainty is 30 ps.
      - 1,000 ps
      -
      - 788 ps, pin to reset register
+   * - ``scan_en``, ``scan_in[39:0]``, ``scan_out[39:0]``
+     - ``clk``
+     - 320 ps
+     - 320 ps
+     - 559 ps
+   * - ``scan_in[40]``, ``scan_out[40]``
+     - ``axi_clk``
+     - 320 ps
+     - 320 ps
+     - 1,468 ps
 
 Inputs are driven by a ``BUFx4_ASAP7_75t_R``. Outputs drive 4 fF on the
 streams and 10 fF elsewhere. The reset budgets are the project's own and
-follow the instruction and AXI ports. ``scan_en`` is held at 0 by case
-analysis in the functional mode. In the shift mode every port has 3.0 ns in
+follow the instruction and AXI ports. The scan ports keep the stream budget,
+because a tile's chain crosses up to 385 um of the top between the tile pin
+and the south edge. ``scan_en`` is held at 0 by case analysis in the
+functional mode. Its budget serves the timing model, which leaves it free
+so that the shift arcs are kept (section 2). In the shift mode every port has 3.0 ns in
 and out of the 10 ns period.
 
 10. What was not checked
