@@ -496,10 +496,9 @@ registers of the two rows (512 on each side) hang below those buffers in
 trees of the tree builder. Each column branch is padded with a chain of
 buffers until its registers' mean arrival matches that of its tiles'
 registers, taken as the arrival at the tile's clock pin plus the middle of
-the tile view's clock tree paths. The target is raised by 35 ps, a gap
-measured in flat timing of a build whose structure nets were timed without
-their wires. With the wires the column registers stand 19 ps after the
-tiles' registers, so the correction is larger than needed (record 013).
+the tile view's clock tree paths. Built this way on the flow's estimates,
+the column registers stand 12 ps ahead of the tiles' registers in flat
+timing of the routed block (record 014).
 
 The south strip hangs from a tap beside leaf 0, fed from the pair channel
 above it like the leaf, with one buffer down into the strip. ``axi_clk``
@@ -514,21 +513,21 @@ with the columns rather than against them.
 
 The budgets at SS are compared with the built figures and the limits below
 (flat timing of the routed block, and the tile's own sign-off for its
-insertion, record 013). The insertion to the tile's pin is the mean of the
+insertion, record 014). The insertion to the tile's pin is the mean of the
 tiles' registers in flat timing less the tile's own.
 
 ===================================  =======  ==============  ===========
 Figure                               Plan     Built           Limit
 ===================================  =======  ==============  ===========
-Insertion, pin to tile ``clk`` pin   330 ps   about 319 ps
+Insertion, pin to tile ``clk`` pin   330 ps   about 323 ps
 Insertion inside the tile            220 ps   197 ps
-Insertion, pin to any flop           550 ps   501 to 545 ps   600 ps
-Skew                                 60 ps    44.2 ps         100 ps
-Port registers from mean arrival     35 ps    27.0 ps         45 ps
+Insertion, pin to any flop           550 ps   493 to 534 ps   600 ps
+Skew                                 60 ps    40.2 ps         100 ps
+Port registers from mean arrival     35 ps    17.0 ps         45 ps
 ===================================  =======  ==============  ===========
 
-``axi_clk`` reaches its registers at 507 to 540 ps, with its port registers
-within 20.0 ps of their mean, which lies 8 ps before that of ``clk``.
+``axi_clk`` reaches its registers at 486 to 511 ps, with its port registers
+within 13.2 ps of their mean, which lies 11 ps before that of ``clk``.
 
 The limit on port registers is sign-off's 5% of the 909 ps period. The clock
 pins of all registers are also held to sign-off's slew limit of 60 ps at the
