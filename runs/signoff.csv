@@ -11,7 +11,7 @@ vxu,excepted_endpoints,0
 vxu,exceptions,2
 vxu,hold_slack_ns,0.006323
 vxu,period_ns,0.909
-vxu,power_mw,21.0111
+vxu,power_mw,127.745
 vxu,setup_slack_ns,0.119174
 vxu,synth_cells,15032
 vxu,timed_endpoints,33094
