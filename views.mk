@@ -168,12 +168,12 @@ MODEL_CHECK_BAD := tests/cases/own/model_check
 
 .PHONY: own-model-check own-model-check-bad
 
-own-model-check: $(TOP_LIBS) $(VIEWS)/verilog/vxu.v $(TOP_SPEFS) $(VIEWS_WORK)/vxu_func_model.sdc
+own-model-check: $(TOP_LIBS) $(TILE_LIBS) $(VIEWS)/verilog/vxu.v $(TOP_SPEFS) $(VIEWS_WORK)/vxu_func_model.sdc
 	$(PYTHON) scripts/own/model_check.py run --out $(MODEL_CHECK) --parts 2
 
 # A model with one arc moved by 20 ps must be refused. The top's timing of
 # the run above is taken again where it is there.
-own-model-check-bad: $(TOP_LIBS) $(VIEWS)/verilog/vxu.v $(TOP_SPEFS) $(VIEWS_WORK)/vxu_func_model.sdc
+own-model-check-bad: $(TOP_LIBS) $(TILE_LIBS) $(VIEWS)/verilog/vxu.v $(TOP_SPEFS) $(VIEWS_WORK)/vxu_func_model.sdc
 	$(PYTHON) scripts/own/model_check.py shift --case $(MODEL_CHECK_BAD)/shifted_arc.txt --out $(MODEL_CHECK)/bad/lib
 	! $(PYTHON) scripts/own/model_check.py run --models $(MODEL_CHECK)/bad/lib --out $(MODEL_CHECK)/bad \
 	  --reports $(MODEL_CHECK) --reuse --parts 2
