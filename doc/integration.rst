@@ -62,13 +62,8 @@ are build products and are not kept in the repository.
        budgets written against a named register near the mean arrival.
 
 The block's model was compared with the top's own timing on every port arc
-at SS and FF (``make own-model-check``, run 013). Stream, instruction, reset,
-output and scan clock-to-output arcs agree within 6.0 ps. Two interfaces
-are off by more than the check's 10 ps, with the model pessimistic: the
-setup of ``s_axi_wstrb`` (by up to 24.8 ps at SS and 15.0 ps at FF) and of
-``scan_en`` against ``axi_clk`` (27.5 ps at SS, 17.1 ps at FF). Both end at
-the register file's byte clock gates; the cause has not been found, so the
-check fails and the model is to be used with that margin.
+at SS and FF (``make own-model-check``, run 014). Every interface agrees
+within 6.1 ps (the hold of ``instr_valid`` at SS), against the check's limit of 10 ps.
 
 3. Abutment and pin order
 =========================
@@ -259,8 +254,8 @@ reach their registers after about the same insertion. In scan shift both
 pins are driven at 100 MHz.
 
 The insertion from each pin to the block's port registers is listed below
-(sign-off's mean arrival at the port registers, and flat timing for the
-range over all flops, run 013). The port budgets of section 9 count from
+(sign-off's mean arrival at the port registers, and flat timing at SS for
+the range over all flops, run 014). The port budgets of section 9 count from
 the mean arrival. The chip's tree should deliver each clock to its pin early
 enough that this mean lines up with the neighbouring slices' port
 registers.
@@ -269,10 +264,12 @@ registers.
 Clock        Corner  Port registers,   All flops (flat)  Port registers from
                      mean arrival                        their mean (flat)
 ===========  ======  ================  ================  ===================
-``clk``      SS      500.5 ps          501 to 545 ps     27.0 ps
-``clk``      FF      306.3 ps
-``axi_clk``  SS      491.4 ps          507 to 540 ps     20.0 ps
-``axi_clk``  FF      297.6 ps
+``clk``      SS      475.1 ps          493 to 534 ps     17.0 ps
+``clk``      TT      358.4 ps
+``clk``      FF      292.0 ps
+``axi_clk``  SS      463.3 ps          486 to 511 ps     13.2 ps
+``axi_clk``  TT      347.4 ps
+``axi_clk``  FF      281.7 ps
 ===========  ======  ================  ================  ===================
 
 5. Resets
@@ -340,25 +337,25 @@ full-load power, which is 2.4% at full load. The drops of the two levels
 add, so the top is held to 2.0% from the bump landings to the tile pins and
 each tile to 0.4% from its pins to its rails. The package, the bumps and any
 drop above the bump landings are outside these figures. Sign-off measured
-the figures below at SS on the sustained run (runs 012 and 013); the maps
+the figures below at SS on the sustained run (run 014); the maps
 are ``runs/drop_vxu_VDD.png``, ``runs/drop_vxu_VSS.png`` and the tile's
 ``runs/drop_vxu_tile_VDD.png`` and ``runs/drop_vxu_tile_VSS.png``.
 
 =======  ================  ================  ==================================
 Level    VDD               VSS               Worst point
 =======  ================  ================  ==================================
-Top      1.776%            1.937%            supply pins of tiles 7 and 6 at
+Top      1.773%            1.934%            supply pins of tiles 7 and 6 at
                                              x = 14.4 um, near the north end
 Tile     0.178%            0.166%            clock buffers at x = 134.4 um,
                                              y = 13.5 to 13.8 um in the tile
-Summed   2.442%            2.628%            at 1.25 times full load
+Summed   2.439%            2.625%            at 1.25 times full load
 =======  ================  ================  ==================================
 
-The block draws 128.0 mW at full load on the sustained run, of which the
-eight tiles take 106.7 mW and the top's own cells 21.3 mW. Idle it draws
-9.7 mW (7.6% of full load, target 15%), and with two tiles busy 39.1 mW
+The block draws 127.7 mW at full load on the sustained run, of which the
+eight tiles take 106.7 mW and the top's own cells 21.0 mW. Idle it draws
+9.6 mW (7.6% of full load, target 15%), and with two tiles busy 38.9 mW
 (30.5%, target 40%), all at SS from sign-off's power of the final netlists
-(runs 012 and 013, ``make own-power-ratios``).
+(run 014, ``make own-power-ratios``).
 
 9. Timing at the block ports
 ============================
