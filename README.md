@@ -77,6 +77,11 @@ with the measured figures of the release run (record 014).
 
 ## Open items and known weaknesses
 
+- **One clean run at the release commit.** The clean `make signoff` ran at
+  79f6572, and its two failed items (the top's recorded power figure and the
+  model check's missing prerequisite) were fixed and run again on the same
+  build. One `make signoff` of a clean checkout of c812d34 that passes in one
+  go has not been run.
 - **Thin flat hold margin.** Flat hold at FF is +2.5 ps at its worst, on
   `scan_in[4]` into a tile's scan input in the functional mode; sign-off's
   top-level hold is +6.3 ps on the tiles' views and +7.4 ps inside the tile.
