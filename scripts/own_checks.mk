@@ -85,6 +85,34 @@ own-ir-sum:
 	$(OWN_PYTHON) scripts/own/ir_sum.py
 
 # ------------------------------------------------------------------------------
+# Equivalence of the final netlists
+# ------------------------------------------------------------------------------
+# Sign-off's comparison of the tile's final netlist with the RTL proves 4,299
+# of the 4,489 registers' next states and leaves the other 190 (product bits
+# of the lanes' multiply-add) to random runs of 20,000 cycles (record 015).
+# CI proves the placed tile netlist. This target proves the final netlist of
+# each level, after the clock tree, the repairs and the hold ECO, with
+# scan_en held at 0 and the tiles compared at their pins at the top. Its bad
+# case swaps one NAND2 of the tile's final netlist for a NOR2, which the
+# proof must refuse. Neither target is part of make signoff.
+OWN_FINAL_ODB = build/$(1)/flow/results/asap7/$(1)/eco/6_final.odb
+
+.PHONY: own-equivalence-final own-equivalence-final-bad
+
+own-equivalence-final:
+	tools/placed_netlist.sh $(call OWN_FINAL_ODB,vxu_tile) $(OWN)/equivalence/vxu_tile.v
+	tools/equivalence.sh vxu_tile $(OWN)/equivalence/vxu_tile.v $(OWN)/equivalence/vxu_tile
+	tools/placed_netlist.sh $(call OWN_FINAL_ODB,vxu) $(OWN)/equivalence/vxu.v
+	tools/equivalence.sh vxu $(OWN)/equivalence/vxu.v $(OWN)/equivalence/vxu
+
+own-equivalence-final-bad:
+	tools/placed_netlist.sh $(call OWN_FINAL_ODB,vxu_tile) $(OWN)/equivalence/vxu_tile.v
+	sed '0,/NAND2xp5_ASAP7_75t_R /s//NOR2xp33_ASAP7_75t_R /' $(OWN)/equivalence/vxu_tile.v \
+	  > $(OWN)/equivalence/vxu_tile_bad.v
+	! cmp -s $(OWN)/equivalence/vxu_tile.v $(OWN)/equivalence/vxu_tile_bad.v
+	! tools/equivalence.sh vxu_tile $(OWN)/equivalence/vxu_tile_bad.v $(OWN)/equivalence/vxu_tile_bad
+
+# ------------------------------------------------------------------------------
 # Bad inputs
 # ------------------------------------------------------------------------------
 # Each check must refuse its bad input. The target fails if one accepts it.
