@@ -179,7 +179,8 @@ Not checked
 
 The deck ran on the windows listed above only, as sign-off draws them.
 One ``make signoff`` from a clean checkout of the release commit c812d34
-itself was not run. Its build inputs equal those of 79f6572; the top's
+itself was not run here (record 015 runs it at ea436c5, whose build inputs
+are the same). Its build inputs equal those of 79f6572; the top's
 sign-off and the model check, the two items that failed, were run again on
 the clean build. The model check's parser fix has no case of its own in CI,
 which cannot build the views; the shifted-arc case still shows it refuse a

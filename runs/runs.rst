@@ -33,6 +33,8 @@ Run  Level  Stage reached      WNS         TNS      Hold        Overflow  DRC   
 013  top    ECO, GDS           +55.8       0        +6.4        0         0      4909 (36,137)
 014  tile   ECO, GDS, views    +29.2       0        +7.4        0         0      3816 (27,491)
 014  top    ECO, GDS           +119.2      0        +6.3        0         0      4838 (35,063)
+015  tile   ECO, GDS, views    +29.2       0        +7.4        0         0      3816 (27,491)
+015  top    ECO, GDS           +119.2      0        +6.3        0         0      4838 (35,063)
 ===  =====  =================  ==========  =======  ==========  ========  =====  ================
 
 The cell count, where given, excludes fill and decap cells, and from run 007
@@ -59,4 +61,5 @@ The runs that decided something have a record of their own:
 - ``011-edge-keepout-column-grid.rst``: edge keepout, column grid, tile drop and the top's hold ECO; sign-off of both levels
 - ``012-tile-route-capacity.rst``: global route capacity of the tile by layer, and the gate that stops on any overflow
 - ``013-top-clock-tree.rst``: the top's trunk and binary tree, padding of the columns, the strip and ``axi_clk``, and the cells the top adds
-- ``014-release.rst``: the column target without its correction, the model check's cause, and release 1.0 from one clean ``make signoff``
+- ``014-release.rst``: the column target without its correction, the model check's cause, and a clean ``make signoff`` with two items run again after their fixes
+- ``015-clean-signoff.rst``: release 1.0 from one clean ``make signoff`` of the release commit that passed in one go, and the equivalence proof of the final netlists
