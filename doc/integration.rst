@@ -430,11 +430,11 @@ The block's sign-off and the project's own checks leave out the items
 below. The chip's own checks must cover them where they matter.
 
 * **DRC coverage.** Sign-off's DRC deck runs on a drawn subset of the die's
-  10 um windows, 149 of the top's 741 in run 013 and 36 of the tile's 64 on
-  the tile of run 012. The other windows were not checked.
+  10 um windows, 149 of the top's 741 and 36 of the tile's 64 in the
+  release run (record 015). The other windows were not checked.
 * **DRC rules not judged.** Markers in the rules that the kit's stock blocks
-  also break are counted but not judged. The tile of run 012 has 25,855 such
-  markers in 10 rules.
+  also break are counted but not judged. In the release run the tile has
+  25,855 such markers in 10 rules, and the top 265,108 in 13.
 * **LVS.** No LVS with device extraction was run, as the kit has no LVS
   deck. Sign-off's own check compares each cell's layout with the library's,
   traces the metal and vias of the GDS to every pin for opens, shorts and
@@ -458,3 +458,17 @@ below. The chip's own checks must cover them where they matter.
   netlists without cell delays, which confirms each chain's length. No
   capture cycle was simulated, and no ATPG pattern set or fault coverage is
   given.
+* **Equivalence.** Sign-off's comparison of the tile's final netlist with
+  the RTL proves all 392 outputs and 4,299 of the 4,489 registers' next
+  states, and checks the other 190 (product bits of the lanes'
+  multiply-add) by 64 random runs of 20,000 cycles only. The project's own
+  equivalence proof covers the final netlists of both levels
+  (``make own-equivalence-final``, record 015). Both hold ``scan_en`` at 0:
+  the shift mode is covered by the chain shift simulation only.
+* **Routing rule of the clock roots.** The clock trees' root nets are routed
+  with a non-default rule of double spacing. Sign-off's routing check holds
+  them to the LEF's spacing, not to that rule's.
+* **Fanout.** Neither the Liberty files nor the SDC set a fanout limit, so
+  none was checked; slew and capacitance limits were.
+* **Glitch power.** Sign-off's power figures take their activity from a
+  simulation without cell delays, so glitch power is not in them.

@@ -19,25 +19,23 @@ in mirrored pairs (run 014).*
 
 ## Release 1.0
 
-Release 1.0 is commit c812d34. `make signoff` ran on a clean checkout of
-commit 79f6572 with an empty `build/`: it built both levels from the RTL to
-GDS, gave `SIGNOFF PASS vxu_tile` with the release bars (`signoff run
---release`, nothing open), ran the project's own checks and built the
-hand-off views. Two items failed in that run, and both were fixed without
-changing any build input and run again on the same build (record 014):
-
-- The top's sign-off failed one item of its `record` check, `power_mw`,
-  whose recorded figure had been renewed from a partial run without the
-  tiles' power. c3f4aaa renews it, and the top's sign-off with the release
-  bars then gave `SIGNOFF PASS vxu` (30 passed).
-- The own timing model check found the tile's views missing from
-  `build/views`, which `make signoff` fills after the own checks. c812d34
-  makes the check build them first, and it then passed.
+Release 1.0 is commit ea436c5, whose build inputs equal those of c812d34.
+One `make signoff` ran on a clean checkout of ea436c5 with an empty
+`build/` and passed in one go (record 015): it built both levels from the
+RTL to GDS, signed off the tile and the top with the release bars
+(`signoff run --release`, nothing open), giving `SIGNOFF PASS vxu_tile` (28
+passed) and `SIGNOFF PASS vxu` (30 passed), ran every own check with a pass
+and built the hand-off views. Both layouts are identical to those of the
+earlier release build of record 014, whose two items that failed and were
+run again after their fixes (the top's recorded power figure and the model
+check's missing prerequisite) passed here without any step by hand.
 
 The locked outline goals and both `record` checks are judged, and
 `signoff/pending` is empty. Every figure below comes from that build; the
-commits after c812d34 change only documents, pictures and run records. The
-run table and the record of every deciding run are in `runs/runs.rst`.
+commits after ea436c5 add the equivalence targets of the final netlists
+(not part of `make signoff`), documents, pictures and run records, and
+change no input of any build step. The run table and the record of every
+deciding run are in `runs/runs.rst`.
 
 RTL freeze is declared at commit 93b1106, the last commit that changed the
 RTL. The outline is frozen and locked as a goal on `die_area_um2`: the tile
@@ -50,7 +48,8 @@ the top's die is 181.6 x 386.64 um (70,214 um2), with the tiles taking
 ## Targets and measured results
 
 The targets of the block implementation specification are compared below
-with the measured figures of the release run (record 014).
+with the measured figures of the release run (record 015, the same
+layouts and figures as record 014).
 
 | Target | Limit | Tile | Top | Source |
 |---|---|---|---|---|
@@ -77,11 +76,6 @@ with the measured figures of the release run (record 014).
 
 ## Open items and known weaknesses
 
-- **One clean run at the release commit.** The clean `make signoff` ran at
-  79f6572, and its two failed items (the top's recorded power figure and the
-  model check's missing prerequisite) were fixed and run again on the same
-  build. One `make signoff` of a clean checkout of c812d34 that passes in one
-  go has not been run.
 - **Thin flat hold margin.** Flat hold at FF is +2.5 ps at its worst, on
   `scan_in[4]` into a tile's scan input in the functional mode; sign-off's
   top-level hold is +6.3 ps on the tiles' views and +7.4 ps inside the tile.
@@ -105,6 +99,12 @@ with the measured figures of the release run (record 014).
 - **Tile placement.** The tile has no placement fences, and its units lie
   side by side from west to east rather than in one half per lane
   (`runs/vxu_tile_units.png`, specification section 7.1).
+- **Equivalence in sign-off.** Sign-off's comparison of the tile's final
+  netlist with the RTL leaves 190 of its 4,489 registers' next states
+  (product bits of the lanes' multiply-add) to random runs of 20,000 cycles.
+  The project's own equivalence proof of both levels' final netlists covers
+  them (record 015), but it was added after the release run and is not part
+  of `make signoff`.
 - **DRC coverage.** Sign-off's deck ran on 149 of the top's 741
   windows and 36 of the tile's 64, as it draws them; the others were not
   checked (integration notes, section 10).
@@ -129,6 +129,7 @@ link to a folder outside the checkout:
 | `make final-tile`, `make eco-tile`, `make abstract-tile` | Routed tile, its hold ECO with GDS, and its views |
 | `make final-top`, `make eco-top` | Routed top, and its hold ECO with GDS |
 | `make own-checks` | The project's own scripts for what sign-off does not measure |
+| `make own-equivalence-final`, `make own-equivalence-final-bad` | Equivalence proof of both levels' final netlists against the RTL, and its bad case; not part of `make signoff` |
 | `make views` | Hand-off views of both levels in `build/views`, with their list |
 | `make clock-report-top`, `make cell-breakdown` | The top's clock arrivals by group with the trunk's routed lengths, and its cells by cause |
 | `make picture-tile`, `make picture-top` | The pictures in `runs/` |
