@@ -132,8 +132,9 @@ registers' next states, and leaves 190 of them, product bits of the lanes'
 multiply-add (``big_q``), to 64 random runs of 20,000 cycles. That is a
 check by simulation, not a proof, for those bits. ``make
 own-equivalence-final`` was added after this run (c636161, not part of
-``make signoff``) and ran on the layouts of this build, which are identical
-to the step-by-step build's: the equivalence proof took the final netlist
+``make signoff``). Its two steps (netlist from the ECO database, then the
+proof) ran on the layouts of this build, and the target itself on the
+step-by-step build, whose layouts are identical: the proof took the final netlist
 of each level, after the clock tree, the repairs and the hold ECO, and
 found both equal to the RTL with ``scan_en`` held at 0 (the top with the
 tiles compared at their pins), in about 40 s for both. Its bad case, the
