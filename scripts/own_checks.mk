@@ -95,22 +95,25 @@ own-ir-sum:
 # scan_en held at 0 and the tiles compared at their pins at the top. Its bad
 # case swaps one NAND2 of the tile's final netlist for a NOR2, which the
 # proof must refuse. Neither target is part of make signoff.
-OWN_FINAL_ODB = build/$(1)/flow/results/asap7/$(1)/eco/6_final.odb
+OWN_EQUIV = $(OWN)/equivalence
 
 .PHONY: own-equivalence-final own-equivalence-final-bad
 
-own-equivalence-final:
-	tools/placed_netlist.sh $(call OWN_FINAL_ODB,vxu_tile) $(OWN)/equivalence/vxu_tile.v
-	tools/equivalence.sh vxu_tile $(OWN)/equivalence/vxu_tile.v $(OWN)/equivalence/vxu_tile
-	tools/placed_netlist.sh $(call OWN_FINAL_ODB,vxu) $(OWN)/equivalence/vxu.v
-	tools/equivalence.sh vxu $(OWN)/equivalence/vxu.v $(OWN)/equivalence/vxu
+# The final netlist of each level, from its ECO database beside the flow's
+# base results
+$(OWN_EQUIV)/vxu_tile.v: $(dir $(TILE_RESULTS))eco/6_final.odb
+$(OWN_EQUIV)/vxu.v: $(dir $(TOP_RESULTS))eco/6_final.odb
+$(OWN_EQUIV)/vxu_tile.v $(OWN_EQUIV)/vxu.v:
+	tools/placed_netlist.sh $< $@
 
-own-equivalence-final-bad:
-	tools/placed_netlist.sh $(call OWN_FINAL_ODB,vxu_tile) $(OWN)/equivalence/vxu_tile.v
-	sed '0,/NAND2xp5_ASAP7_75t_R /s//NOR2xp33_ASAP7_75t_R /' $(OWN)/equivalence/vxu_tile.v \
-	  > $(OWN)/equivalence/vxu_tile_bad.v
-	! cmp -s $(OWN)/equivalence/vxu_tile.v $(OWN)/equivalence/vxu_tile_bad.v
-	! tools/equivalence.sh vxu_tile $(OWN)/equivalence/vxu_tile_bad.v $(OWN)/equivalence/vxu_tile_bad
+own-equivalence-final: $(OWN_EQUIV)/vxu_tile.v $(OWN_EQUIV)/vxu.v
+	tools/equivalence.sh vxu_tile $(OWN_EQUIV)/vxu_tile.v $(OWN_EQUIV)/vxu_tile
+	tools/equivalence.sh vxu $(OWN_EQUIV)/vxu.v $(OWN_EQUIV)/vxu
+
+own-equivalence-final-bad: $(OWN_EQUIV)/vxu_tile.v
+	sed '0,/NAND2xp5_ASAP7_75t_R /s//NOR2xp33_ASAP7_75t_R /' $< > $(OWN_EQUIV)/vxu_tile_bad.v
+	! cmp -s $< $(OWN_EQUIV)/vxu_tile_bad.v
+	! tools/equivalence.sh vxu_tile $(OWN_EQUIV)/vxu_tile_bad.v $(OWN_EQUIV)/vxu_tile_bad
 
 # ------------------------------------------------------------------------------
 # Bad inputs
