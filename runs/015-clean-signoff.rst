@@ -139,8 +139,9 @@ of each level, after the clock tree, the repairs and the hold ECO, and
 found both equal to the RTL with ``scan_en`` held at 0 (the top with the
 tiles compared at their pins), in about 40 s for both. Its bad case, the
 tile's final netlist with one NAND2 swapped for a NOR2
-(``make own-equivalence-final-bad``), was refused with a difference at
-``e_res[1]``.
+(``make own-equivalence-final-bad``), was refused with a difference at a
+lane result output (``e_res[1]`` in one run, ``e_res[11]`` in another: the
+proof reports one of the differing outputs).
 
 Sign-off figures
 ================

@@ -15,7 +15,7 @@ edge, 17 cycles after its operands arrive. The block is built in ASAP7 at
 ![Routed top](runs/vxu.png)
 
 *The routed top after its hold ECO, 181.6 x 386.64 um, with the eight tiles
-in mirrored pairs (run 014).*
+in mirrored pairs (runs 014 and 015, which built identical layouts).*
 
 ## Release 1.0
 
@@ -48,8 +48,8 @@ the top's die is 181.6 x 386.64 um (70,214 um2), with the tiles taking
 ## Targets and measured results
 
 The targets of the block implementation specification are compared below
-with the measured figures of the release run (record 015, the same
-layouts and figures as record 014).
+with the measured figures of the release run at commit ea436c5 (record
+015, the same layouts and figures as record 014).
 
 | Target | Limit | Tile | Top | Source |
 |---|---|---|---|---|
