@@ -28,11 +28,17 @@ synthesize = tools/synth.sh $(1) $(2)
 layout_results = $(CURDIR)/build/$(1)/flow/results/asap7/$(1)/base
 layout_logs    = $(CURDIR)/build/$(1)/flow/logs/asap7/$(1)/base
 
+# The layout tool's hold repair keeps slack in hand at ends that already meet
+# the margin; HOLD_REPAIR_ARGS turns that off for the project's hold repairs
+# after the tree and on global routes. The routed hold ECO pads what is left.
+LAYOUT_HOLD_ARGS := -hold_missed_only
+
 layout = $(MAKE) -j1 --no-print-directory -f $(FLOW_HOME)/Makefile \
   DESIGN_CONFIG=$(CURDIR)/flow/$(1)/config.mk \
   WORK_HOME=$(CURDIR)/build/$(1)/flow \
   SYNTH_NETLIST_FILES=$(abspath $(2)) SDC_FILE=$(abspath $(3)) \
   OPENROAD_EXE=$(LAYPNR) NUM_CORES=$(or $(LAYOUT_CORES_$(1)),$(NUM_CORES)) PRE_CTS_TCL=$(CURDIR)/tools/cts_args.tcl \
+  HOLD_REPAIR_ARGS="$(LAYOUT_HOLD_ARGS)" \
   -o $(call layout_results,$(1))/1_2_yosys.v \
   -o $(call layout_results,$(1))/1_2_yosys.sdc \
   $(4)
