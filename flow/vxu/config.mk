@@ -26,7 +26,12 @@ export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(TILE_VIEWS)/vxu_tile_SS.lib
 export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(TILE_VIEWS)/vxu_tile_FF.lib
 export ADDITIONAL_LEFS += $(TILE_VIEWS)/vxu_tile.lef
 
-override DONT_USE_CELLS = *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*
+# The platform assigns this list after the design settings are read, so only an
+# override keeps DFFHQx4 out. It has no scan twin. The platform's pattern *xp*
+# is narrowed to the delay cells (HB*xp67), which hold repair alone may use.
+# The other fractional-drive cells (NAND2xp5, INVxp33 and the like) are the
+# smallest of their functions and are allowed to repair and power recovery.
+override DONT_USE_CELLS = *x1p*_ASAP7* HB*xp*_ASAP7* SDF* ICG* DFFHQx4*
 export DONT_USE_CELLS
 
 # ------------------------------------------------------------------------------
@@ -63,6 +68,7 @@ export MIN_CLK_ROUTING_LAYER = M4
 # ------------------------------------------------------------------------------
 export PLACE_DENSITY         = 0.60
 export POST_GLOBAL_PLACE_TCL = $(TOP_FLOW_DIR)/scan_stitch.tcl
+export PRE_REPAIR_TIMING_POST_PLACE_TCL = $(PROJECT_DIR)/flow/vxu_tile/place_repair.tcl
 
 # ------------------------------------------------------------------------------
 # Wire estimates
@@ -97,6 +103,9 @@ export CONSTRAINTS_SDC        = $(SDC_FILE)
 
 export SETUP_SLACK_MARGIN  = 10
 export HOLD_SLACK_MARGIN   = 5
+export POWER_SLACK_FLOOR   = 40
+
+export PRE_GLOBAL_ROUTE_TCL = $(TOP_FLOW_DIR)/global_route.tcl
 export SKIP_REPORT_METRICS = 1
 
 # ------------------------------------------------------------------------------

@@ -43,18 +43,17 @@ estimate_parasitics -placement
 # from the clock pin at SS. The 5% derates then part the mean register, which
 # the stream inputs count from, and the capturing register by about 45 ps, so
 # every stream input misses hold by 45 ps at FF and 55 ps at SS. Plain
-# buffers give 10 ps each, so the delay cells that the platform bars are
-# freed for hold repair alone.
-set hold_cells [get_lib_cells {HB2xp67_ASAP7_75t_* HB3xp67_ASAP7_75t_* HB4xp67_ASAP7_75t_*}]
+# buffers give 10 ps each, so hold repair takes the delay cells
+# (hold_repair.tcl).
+source [file join [file dirname [info script]] .. vxu_tile hold_repair.tcl]
 
 # ------------------------------------------------------------------------------
 # Repair
 # ------------------------------------------------------------------------------
 repair_design_helper
 repair_timing_helper -setup
-unset_dont_use $hold_cells
-repair_timing_helper -hold -max_buffer_percent 60
-set_dont_use $hold_cells
+recover_power_floor
+repair_hold_helper -max_buffer_percent 60
 detailed_placement
 check_placement -verbose
 estimate_parasitics -placement

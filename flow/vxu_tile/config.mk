@@ -25,8 +25,11 @@ export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES)
 export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES)
 
 # The platform assigns this list after the design settings are read, so only an
-# override keeps DFFHQx4 out. It has no scan twin.
-override DONT_USE_CELLS = *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*
+# override keeps DFFHQx4 out. It has no scan twin. The platform's pattern *xp*
+# is narrowed to the delay cells (HB*xp67), which hold repair alone may use.
+# The other fractional-drive cells (NAND2xp5, INVxp33 and the like) are the
+# smallest of their functions and are allowed to repair and power recovery.
+override DONT_USE_CELLS = *x1p*_ASAP7* HB*xp*_ASAP7* SDF* ICG* DFFHQx4*
 export DONT_USE_CELLS
 
 # ------------------------------------------------------------------------------
@@ -51,14 +54,16 @@ export MAX_ROUTING_LAYER     = M6
 export MIN_CLK_ROUTING_LAYER = M4
 
 # Global route capacity by layer, from the routed tile's track use. Set ahead
-# of global routing only, so that placement is unchanged.
-export PRE_GLOBAL_ROUTE_TCL = $(TILE_FLOW_DIR)/grt_layers.tcl
+# of global routing only, so that placement is unchanged. The same hook frees
+# the delay cells for the hold half of the flow's repair on global routes.
+export PRE_GLOBAL_ROUTE_TCL = $(TILE_FLOW_DIR)/global_route.tcl
 
 # ------------------------------------------------------------------------------
 # Placement
 # ------------------------------------------------------------------------------
 export PLACE_DENSITY         = 0.66
 export POST_GLOBAL_PLACE_TCL = $(TILE_FLOW_DIR)/scan_stitch.tcl
+export PRE_REPAIR_TIMING_POST_PLACE_TCL = $(TILE_FLOW_DIR)/place_repair.tcl
 
 # ------------------------------------------------------------------------------
 # Wire estimates
@@ -96,4 +101,8 @@ export CONSTRAINTS_SDC        = $(SDC_FILE)
 # at FF in sign-off with no overflow.
 export SETUP_SLACK_MARGIN  = 10
 export HOLD_SLACK_MARGIN   = 10
+
+# Power recovery after the tree (hold_repair.tcl) gives up setup slack down to
+# this floor, in ps at the placement's parasitics.
+export POWER_SLACK_FLOOR   = 40
 export SKIP_REPORT_METRICS = 1

@@ -7,12 +7,15 @@
 set ::clock_tree_built 1
 read_sdc $::env(CONSTRAINTS_SDC)
 source [file join [file dirname [info script]] scan_timing.tcl]
+source [file join [file dirname [info script]] hold_repair.tcl]
 estimate_parasitics -placement
 
 # Nets that the functional case analysis kept still now switch, and some
 # gate enables were never sized for their loads.
 repair_design_helper
-repair_timing_helper
+repair_timing_helper -setup
+recover_power_floor
+repair_hold_helper
 detailed_placement
 check_placement -verbose
 estimate_parasitics -placement
