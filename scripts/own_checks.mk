@@ -15,7 +15,7 @@ OWN_STAGE ?= final
 OWN_TIMER ?= sta
 
 OWN_CHECKS := own-scan-shift own-xcheck own-vt-share own-clock-tree own-flat-timing own-power-ratios own-ir-sum \
-              own-model-check
+              own-model-check own-equivalence-final
 
 .PHONY: own-checks own-checks-bad $(OWN_CHECKS) own-scan-shift-tile own-scan-shift-top own-power-runs
 
@@ -90,11 +90,11 @@ own-ir-sum:
 # Sign-off's comparison of the tile's final netlist with the RTL proves 4,299
 # of the 4,489 registers' next states and leaves the other 190 (product bits
 # of the lanes' multiply-add) to random runs of 20,000 cycles (record 015).
-# CI proves the placed tile netlist. This target proves the final netlist of
+# CI proves the placed tile netlist. This check proves the final netlist of
 # each level, after the clock tree, the repairs and the hold ECO, with
-# scan_en held at 0 and the tiles compared at their pins at the top. Its bad
-# case swaps one NAND2 of the tile's final netlist for a NOR2, which the
-# proof must refuse. Neither target is part of make signoff.
+# scan_en held at 0 and the tiles compared at their pins at the top, as one
+# of the own checks of make signoff. Its bad case swaps one NAND2 of the
+# tile's final netlist for a NOR2, which the proof must refuse.
 OWN_EQUIV = $(OWN)/equivalence
 
 .PHONY: own-equivalence-final own-equivalence-final-bad

@@ -22,6 +22,15 @@ def   = "$layout/final.def"
 gds   = "$layout/final.gds"
 
 # ------------------------------------------------------------------------------
+# Release goals
+# ------------------------------------------------------------------------------
+# Full-load power of the block at SS on the sustained workload, the tiles
+# included (release 1.0: 127.74 mW)
+[[goal]]
+figure = "power_mw"
+max    = 121.0
+
+# ------------------------------------------------------------------------------
 # Modes
 # ------------------------------------------------------------------------------
 [[mode]]

@@ -49,6 +49,9 @@ foreach corner $::env(CORNERS) {
   report_checks -path_delay min -corner $corner -fields {fanout capacitance slew} -digits 1
 }
 
+# Power at SS with the flow's default activity, to compare stages and runs
+report_power -corner slow
+
 report_check_types -max_slew -max_capacitance -max_fanout -violators
 report_design_area
 report_cell_usage
