@@ -379,9 +379,13 @@ picture-tile-units:
 # ------------------------------------------------------------------------------
 # Reads every stage's database of the top and sign-off's power of the final
 # one, into build/cells/cell_breakdown.rst
-.PHONY: cell-breakdown
+.PHONY: cell-breakdown cell-breakdown-tile
 cell-breakdown:
-	$(PYTHON) scripts/own/cell_breakdown.py --reader $(LAYPNR) -j 2 --out build/cells
+	$(PYTHON) scripts/own/cell_breakdown.py --by-class --reader $(LAYPNR) -j 2 --out build/cells
+
+# The tile's cells by class and cause, with power by class, unit and kind
+cell-breakdown-tile:
+	$(PYTHON) scripts/own/cell_breakdown.py --level tile --reader $(LAYPNR) -j 2 --out build/cells/vxu_tile
 
 # ------------------------------------------------------------------------------
 # Static drop maps

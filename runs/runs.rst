@@ -63,3 +63,4 @@ The runs that decided something have a record of their own:
 - ``013-top-clock-tree.rst``: the top's trunk and binary tree, padding of the columns, the strip and ``axi_clk``, and the cells the top adds
 - ``014-release.rst``: the column target without its correction, the model check's cause, and a clean ``make signoff`` with two items run again after their fixes
 - ``015-clean-signoff.rst``: release 1.0 from one clean ``make signoff`` of the release commit that passed in one go, and the equivalence proof of the final netlists
+- ``016-power-breakdown.rst``: power and placed cells of release 1.0 by class, unit and kind at both levels, and the classes that a change can recover

@@ -36,7 +36,10 @@ foreach bterm [$block getBTerms] {
   if { $net == "NULL" || [$net getSigType] in {POWER GROUND} } {
     continue
   }
-  puts $out "PORT [$bterm getName] [$bterm getIoType] [$net getName]"
+  set box [$bterm getBBox]
+  set x [expr { ([$box xMin] + [$box xMax]) / 2 }]
+  set y [expr { ([$box yMin] + [$box yMax]) / 2 }]
+  puts $out "PORT [$bterm getName] [$bterm getIoType] [$net getName] $x $y"
 }
 
 # ------------------------------------------------------------------------------
@@ -44,13 +47,23 @@ foreach bterm [$block getBTerms] {
 # ------------------------------------------------------------------------------
 foreach inst [$block getInsts] {
   set name [$inst getName]
-  puts $out "INST $name [[$inst getMaster] getName]"
+  set master [$inst getMaster]
+  set box [$inst getBBox]
+  set x [expr { ([$box xMin] + [$box xMax]) / 2 }]
+  set y [expr { ([$box yMin] + [$box yMax]) / 2 }]
+  puts $out "INST $name [$master getName] $x $y"
+  set block_pins [$master isBlock]
   foreach iterm [$inst getITerms] {
     set net [$iterm getNet]
     if { $net == "NULL" || [$net getSigType] in {POWER GROUND} } {
       continue
     }
-    puts $out "PIN $name [[$iterm getMTerm] getName] [$iterm getIoType] [$net getName]"
+    set line "PIN $name [[$iterm getMTerm] getName] [$iterm getIoType] [$net getName]"
+    if { $block_pins } {
+      set box [$iterm getBBox]
+      append line " [expr { ([$box xMin] + [$box xMax]) / 2 }] [expr { ([$box yMin] + [$box yMax]) / 2 }]"
+    }
+    puts $out $line
   }
 }
 
