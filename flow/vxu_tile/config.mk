@@ -62,7 +62,7 @@ export PRE_GLOBAL_ROUTE_TCL = $(TILE_FLOW_DIR)/global_route.tcl
 # Placement
 # ------------------------------------------------------------------------------
 export PLACE_DENSITY         = 0.66
-export POST_GLOBAL_PLACE_TCL = $(TILE_FLOW_DIR)/scan_stitch.tcl
+export POST_GLOBAL_PLACE_TCL = $(TILE_FLOW_DIR)/global_place.tcl
 export PRE_REPAIR_TIMING_POST_PLACE_TCL = $(TILE_FLOW_DIR)/place_repair.tcl
 
 # ------------------------------------------------------------------------------
