@@ -463,6 +463,7 @@ signoff: abstract-tile
 	signoff run signoff/vxu.toml $(SIGNOFF_FLAGS) -j $(NUM_CORES) || status=1; \
 	wait $$power || { status=1; echo "power runs failed"; }; grep -h "SIGNOFF" $(SIGNOFF_LOGS)/power-runs.log; \
 	$(MAKE) --no-print-directory own-checks || status=1; \
+	$(MAKE) --no-print-directory own-functional-paths || status=1; \
 	$(MAKE) --no-print-directory views-files || status=1; \
 	exit $$status
 

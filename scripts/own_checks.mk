@@ -116,6 +116,20 @@ own-equivalence-final-bad: $(OWN_EQUIV)/vxu_tile.v
 	! tools/equivalence.sh vxu_tile $(OWN_EQUIV)/vxu_tile_bad.v $(OWN_EQUIV)/vxu_tile_bad
 
 # ------------------------------------------------------------------------------
+# Worst functional paths
+# ------------------------------------------------------------------------------
+# A report beside sign-off's margins, not a check: the worst setup at SS and
+# hold at FF of the tile, the top alone and the flat block, over all paths,
+# without those from scan ports, and without those into scan pins too. It
+# fails only when it cannot be made.
+OWN_PATHS_ROOT ?= .
+
+.PHONY: own-functional-paths
+
+own-functional-paths:
+	$(OWN_PYTHON) scripts/own/functional_paths.py --root $(OWN_PATHS_ROOT) --timer $(OWN_TIMER)
+
+# ------------------------------------------------------------------------------
 # Bad inputs
 # ------------------------------------------------------------------------------
 # Each check must refuse its bad input. The target fails if one accepts it.
@@ -141,6 +155,8 @@ own-checks-bad:
 	  --tile-report $(OWN_BAD)/ir_sum/tile_report.json; \
 	expect_fail cell-breakdown $(OWN_PYTHON) scripts/own/cell_breakdown.py \
 	  --power $(OWN_BAD)/cell_breakdown/instances_no_total.tsv --out $(OWN)/bad/cells; \
+	expect_fail functional-paths $(OWN_PYTHON) scripts/own/functional_paths.py \
+	  --results $(OWN_BAD)/functional_paths --out $(OWN)/bad/functional; \
 	expect_fail drop-map $(OWN_PYTHON) scripts/own/drop_map.py --level tile --net VDD \
 	  --table $(OWN_BAD)/drop_map/malformed.voltage.csv --report $(OWN_BAD)/drop_map/report.json \
 	  --def $(OWN_BAD)/drop_map/vxu_tile.def --out $(OWN)/bad/drop_map.png; \
