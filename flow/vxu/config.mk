@@ -70,6 +70,11 @@ export PLACE_DENSITY         = 0.60
 export POST_GLOBAL_PLACE_TCL = $(TOP_FLOW_DIR)/scan_stitch.tcl
 export PRE_REPAIR_TIMING_POST_PLACE_TCL = $(PROJECT_DIR)/flow/vxu_tile/place_repair.tcl
 
+# Sign-off wants a buffer at every port that switches. Most stream pins have
+# their column register beside them, so the smallest RVT buffer serves, and
+# its delay counts towards the stream inputs' hold.
+export BUFFER_PORTS_ARGS = -buffer_cell BUFx2_ASAP7_75t_R
+
 # ------------------------------------------------------------------------------
 # Wire estimates
 # ------------------------------------------------------------------------------
