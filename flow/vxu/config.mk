@@ -108,6 +108,9 @@ export CONSTRAINTS_SDC        = $(SDC_FILE)
 
 export SETUP_SLACK_MARGIN  = 10
 export HOLD_SLACK_MARGIN   = 5
+
+# Power recovery after the tree (hold_repair.tcl) gives up setup slack down to
+# this floor, in ps at the placement's parasitics.
 export POWER_SLACK_FLOOR   = 40
 
 export PRE_GLOBAL_ROUTE_TCL = $(TOP_FLOW_DIR)/global_route.tcl

@@ -102,7 +102,7 @@ export CONSTRAINTS_SDC        = $(SDC_FILE)
 export SETUP_SLACK_MARGIN  = 10
 export HOLD_SLACK_MARGIN   = 10
 
-# Power recovery after the tree (hold_repair.tcl) gives up setup slack down to
-# this floor, in ps at the placement's parasitics.
-export POWER_SLACK_FLOOR   = 40
+# The tile runs no power recovery after the tree (POWER_SLACK_FLOOR, as at
+# the top): below the floor it first sped cells up, and it left more SLVT
+# cells and more leakage than without it (record 017).
 export SKIP_REPORT_METRICS = 1
