@@ -99,7 +99,7 @@ $(TILE)/route.sum: FORCE $(TILE)/grt.sum
 	$(call when_changed,$@,$(TILE)/grt.sum $(TILE_FLOW),run-route-tile,$(TILE_RESULTS)/5_route.odb)
 
 $(TILE)/final.sum: FORCE $(TILE)/route.sum
-	$(call when_changed,$@,$(TILE)/route.sum $(TILE_FLOW),run-final-tile,$(TILE)/final.def $(TILE)/final.gds)
+	$(call when_changed,$@,$(TILE)/route.sum $(TILE_FLOW),run-final-tile,$(TILE_RESULTS)/6_final.odb $(TILE)/final.def $(TILE)/final.gds)
 
 # ------------------------------------------------------------------------------
 # Tile ECO
@@ -140,7 +140,7 @@ TILE_ECO_MARGIN  ?= 6
 eco-tile: $(TILE)/eco.sum
 
 $(TILE)/eco.sum: FORCE $(TILE)/final.sum $(TILE)/eco_spef.sum
-	$(call when_changed,$@,$(TILE)/final.sum $(TILE)/eco_spef.sum $(TILE_SDC) $(TILE_FLOW) flow/vxu_tile/eco.tcl,run-eco-tile,$(TILE_ECO)/final.def $(TILE_ECO)/final.gds)
+	$(call when_changed,$@,$(TILE)/final.sum $(TILE)/eco_spef.sum $(TILE_SDC) $(TILE_FLOW) flow/vxu_tile/eco.tcl,run-eco-tile,$(call eco_results,vxu_tile)/6_final.odb $(TILE_ECO)/final.def $(TILE_ECO)/final.gds)
 
 # Sign-off's parasitics of the routed tile, from a timing-only sign-off run
 # on that layout, kept for the ECO
@@ -251,7 +251,7 @@ $(TOP)/route.sum: FORCE $(TOP)/grt.sum
 	$(call when_changed,$@,$(TOP)/grt.sum $(TOP_FLOW),run-route-top,$(TOP_RESULTS)/5_route.odb)
 
 $(TOP)/final.sum: FORCE $(TOP)/route.sum
-	$(call when_changed,$@,$(TOP)/route.sum $(TOP_FLOW) $(TILE_ECO)/final.gds,run-final-top,$(TOP)/final.def $(TOP)/final.gds)
+	$(call when_changed,$@,$(TOP)/route.sum $(TOP_FLOW) $(TILE_ECO)/final.gds,run-final-top,$(TOP_RESULTS)/6_final.odb $(TOP)/final.def $(TOP)/final.gds)
 
 .PHONY: run-synth-top run-floorplan-top run-place-top
 .PHONY: run-cts-top run-grt-top run-route-top run-final-top
@@ -317,7 +317,7 @@ run-eco-top-spef:
 	$(call eco_spef,vxu)
 
 $(TOP)/eco.sum: FORCE $(TOP)/final.sum $(TOP)/eco_spef.sum
-	$(call when_changed,$@,$(TOP)/final.sum $(TOP)/eco_spef.sum $(TOP_SDC) $(TOP_FLOW) flow/vxu_tile/eco.tcl flow/vxu/eco_edge.tcl,run-eco-top,$(TOP_ECO)/final.def $(TOP_ECO)/final.gds)
+	$(call when_changed,$@,$(TOP)/final.sum $(TOP)/eco_spef.sum $(TOP_SDC) $(TOP_FLOW) flow/vxu_tile/eco.tcl flow/vxu/eco_edge.tcl,run-eco-top,$(call eco_results,vxu)/6_final.odb $(TOP_ECO)/final.def $(TOP_ECO)/final.gds)
 
 run-eco-top:
 	$(call eco,vxu,$(TOP_NETLIST),$(TOP_SDC),$(TOP_ECO_MARGIN),ECO_REROUTE_TCL=$(CURDIR)/flow/vxu/eco_edge.tcl)
