@@ -186,8 +186,9 @@ their input delays in the project's own sign-off configuration.
 =================
 
 Four further cases were found by reading the plan against the
-Stromatolite-VXU Interface Specification and the floorplan. Their outcomes
-are listed below.
+Stromatolite-VXU Interface Specification and the floorplan, and a fifth
+(DR-18) by measuring the built tile for release 1.1. Their outcomes are
+listed below.
 
 .. list-table::
    :header-rows: 1
@@ -244,3 +245,15 @@ are listed below.
        ``vxu_tile:slack`` against the same pins' budgets.
        ``make own-flat-timing``. ``vxu:routing`` and ``vxu:lvs`` for the
        reversed wires in the columns.
+   * - DR-18
+     - The plan places one lane in each half of the tile. Each lane takes
+       its operands from both stream edges and loads both result words, and
+       the coefficient table feeds both activations, so lane halves shorten
+       no stream wire and stretch the table's.
+     - Low
+     - No fences. Lane regions were tried at placement in three
+       arrangements, and the closest had 3.3% more wire length and 7 ps
+       less setup slack than the free placement (record 017). Section 7.1
+       of the specification describes the placement that is built.
+     - Record 017 and ``runs/vxu_tile_units.png``. ``vxu_tile:slack`` and
+       ``vxu_tile:routing`` of the built tile.

@@ -309,12 +309,21 @@ instruction, the tile's valid bit and the coefficient bus.
 
 The tile has no placement fences, and the placer arranges the units side by
 side from west to east rather than in the planned halves per lane (picture
-``runs/vxu_tile_units.png``, run 013). Both lanes' activation units lie in
-the west third with the coefficient table beside them, lane 0's ALUs and
-operand registers in the middle and lane 1's in the east third, and the
-output conversion of both lanes near the west edge. Decode sits at the
-centre of the control edge. The tile meets its timing in this
-arrangement, so no fences were added.
+``runs/vxu_tile_units.png``). Both lanes' activation units lie in the west
+third with the coefficient table beside them, lane 0's ALUs and operand
+registers in the middle and lane 1's in the east third, and the output
+conversion of both lanes near the west edge. Decode sits at the centre of
+the control edge. Each lane takes its operands from both stream edges and
+loads both result words, so a lane's stream wires cross the tile wherever
+the lane sits, and the coefficient table feeds both activations. Placement
+regions by lane were tried at placement in three arrangements (record 017):
+lane halves with the table between them, lane halves with the table and
+both activations left free in the middle, and the lanes in two rows along
+the stream edges. None matched the free placement, so no fences were added
+(design review, DR-18).
+
+The port buffers stand beside their pins, so that each stream pin presents
+a buffer's input to the top and each output pin a buffer's drive.
 
 7.2 Block outline
 -----------------
