@@ -116,6 +116,7 @@ define eco_spef
 	  || echo "routed $(1) misses sign-off's timing; the ECO follows"
 	mkdir -p build/$(1)/eco/spef
 	cp build/signoff/$(1)_routed/parasitics/SS.spef build/signoff/$(1)_routed/parasitics/FF.spef build/$(1)/eco/spef/
+	cp build/signoff/$(1)_routed/timing/func/FF/hold.rpt build/$(1)/eco/spef/hold_FF.rpt
 endef
 
 # $(call eco,LEVEL,NETLIST,SDC,MARGIN,EXTRA) pads every end under MARGIN ps
@@ -148,7 +149,7 @@ $(TILE)/eco.sum: FORCE $(TILE)/final.sum $(TILE)/eco_spef.sum
 eco-tile-spef: $(TILE)/eco_spef.sum
 
 $(TILE)/eco_spef.sum: FORCE $(TILE)/final.sum
-	$(call when_changed,$@,$(TILE)/final.sum signoff/vxu_tile.toml $(wildcard constraints/vxu_tile_*.sdc),run-eco-tile-spef,$(TILE_ECO_SPEF)/SS.spef $(TILE_ECO_SPEF)/FF.spef)
+	$(call when_changed,$@,$(TILE)/final.sum signoff/vxu_tile.toml $(wildcard constraints/vxu_tile_*.sdc),run-eco-tile-spef,$(TILE_ECO_SPEF)/SS.spef $(TILE_ECO_SPEF)/FF.spef $(TILE_ECO_SPEF)/hold_FF.rpt)
 
 run-eco-tile-spef:
 	$(call eco_spef,vxu_tile)
@@ -301,17 +302,20 @@ run-final-top:
 # Top ECO
 # ------------------------------------------------------------------------------
 # As for the tile: hold padding on the routed top, in a flow variant of its
-# own, with the ends chosen on sign-off's parasitics of the routed top.
+# own, with the ends chosen on sign-off's parasitics of the routed top. The
+# stream inputs' hold reads about 4 ps worse in flat timing than at the top
+# alone, and the ECO's own reroute moved unpadded ends by up to 0.5 ps
+# (record 017), so ends under 7 ps are padded.
 TOP_ECO         := $(TOP)/eco
 TOP_ECO_SPEF    := $(TOP_ECO)/spef
-TOP_ECO_MARGIN  ?= 5
+TOP_ECO_MARGIN  ?= 7
 
 .PHONY: eco-top eco-top-spef run-eco-top run-eco-top-spef
 eco-top: $(TOP)/eco.sum
 eco-top-spef: $(TOP)/eco_spef.sum
 
 $(TOP)/eco_spef.sum: FORCE $(TOP)/final.sum
-	$(call when_changed,$@,$(TOP)/final.sum signoff/vxu.toml $(wildcard constraints/vxu_*.sdc),run-eco-top-spef,$(TOP_ECO_SPEF)/SS.spef $(TOP_ECO_SPEF)/FF.spef)
+	$(call when_changed,$@,$(TOP)/final.sum signoff/vxu.toml $(wildcard constraints/vxu_*.sdc),run-eco-top-spef,$(TOP_ECO_SPEF)/SS.spef $(TOP_ECO_SPEF)/FF.spef $(TOP_ECO_SPEF)/hold_FF.rpt)
 
 run-eco-top-spef:
 	$(call eco_spef,vxu)

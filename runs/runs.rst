@@ -35,6 +35,8 @@ Run  Level  Stage reached      WNS         TNS      Hold        Overflow  DRC   
 014  top    ECO, GDS           +119.2      0        +6.3        0         0      4838 (35,063)
 015  tile   ECO, GDS, views    +29.2       0        +7.4        0         0      3816 (27,491)
 015  top    ECO, GDS           +119.2      0        +6.3        0         0      4838 (35,063)
+017  tile   ECO, GDS, views    +28.0       0        +7.4        0         0      3772 (26,886)
+017  top    ECO, GDS           +51.4       0        +5.1        0         0      4078 (29,064)
 ===  =====  =================  ==========  =======  ==========  ========  =====  ================
 
 The cell count, where given, excludes fill and decap cells, and from run 007
@@ -64,3 +66,4 @@ The runs that decided something have a record of their own:
 - ``014-release.rst``: the column target without its correction, the model check's cause, and a clean ``make signoff`` with two items run again after their fixes
 - ``015-clean-signoff.rst``: release 1.0 from one clean ``make signoff`` of the release commit that passed in one go, and the equivalence proof of the final netlists
 - ``016-power-breakdown.rst``: power and placed cells of release 1.0 by class, unit and kind at both levels, and the classes that a change can recover
+- ``017-power-recovery.rst``: release 1.1's changes at each cause (delay cells for hold, no slack kept in hand, cells not to use, power recovery, the tile's port buffers at its pins), the tries that were not kept (unbuffered top ports, placement without its trial repairs, lane regions, flop sizes), and the power goal that is missed

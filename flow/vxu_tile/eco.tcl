@@ -32,6 +32,32 @@ foreach end [find_timing_paths -path_delay min -corner fast -slack_max $margin \
 }
 puts "Hold ends under $margin ps: [llength $short_pins]"
 
+# Sign-off counts the port budgets from its own register at the mean clock
+# arrival, which can differ from the one that this session picks, and read
+# an AXI4-Lite input of the top 2.4 ps or more worse than this session. The
+# ends that sign-off's report of the routed layout puts under the margin
+# are padded too.
+set report [open $::env(ECO_SPEF_DIR)/hold_FF.rpt]
+set data_pin ""
+set last_pin ""
+while { [gets $report line] >= 0 } {
+  if { [regexp {^Startpoint:} $line] } {
+    set data_pin ""
+  } elseif { [regexp {\s[v^]\s+(\S+)\s+\(\S+\)\s*$} $line -> name] } {
+    set last_pin $name
+  } elseif { [regexp {data arrival time} $line] && $data_pin == "" } {
+    set data_pin $last_pin
+  } elseif { [regexp {^\s*(-?[0-9.]+)\s+slack} $line -> slack] } {
+    set data_end [expr { [llength [get_pins -quiet $data_pin]] == 1 && ![string match */CLK $data_pin] }]
+    if { $slack * 1000.0 < $margin && $data_end && $data_pin ni $short_pins } {
+      puts [format "Hold end %-60s %6.2f ps in sign-off" $data_pin [expr { $slack * 1000.0 }]]
+      lappend short_pins $data_pin
+    }
+  }
+}
+close $report
+puts "Hold ends under $margin ps with sign-off's: [llength $short_pins]"
+
 # ------------------------------------------------------------------------------
 # Edits
 # ------------------------------------------------------------------------------

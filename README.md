@@ -17,25 +17,28 @@ edge, 17 cycles after its operands arrive. The block is built in ASAP7 at
 *The routed top after its hold ECO, 181.6 x 386.64 um, with the eight tiles
 in mirrored pairs (runs 014 and 015, which built identical layouts).*
 
-## Release 1.0
+## Releases
+
+Release 1.1 recovers power and area at the same function, outline, pins and
+constraints (record 017). Against release 1.0, the hold repairs use the
+library's delay cells and keep no slack in hand beyond their margin, the
+fractional-drive logic cells are allowed to repair, the tile's port buffers
+stand beside its pins, the top's port buffers are the smallest RVT buffer,
+and the top recovers power after its tree. On the step-by-step build of
+record 017 the block draws 122.9 mW at full load (release 1.0: 127.7 mW)
+and places 8 x 26,886 + 29,064 = 244,152 cells (release 1.0: 255,001). The
+release's power goal of 121.0 mW, judged by the top's sign-off, is not met
+and stands open in `signoff/pending`. The clean release run of release 1.1
+has not been made yet, so the targets table below is still that of release
+1.0.
 
 Release 1.0 is commit ea436c5, whose build inputs equal those of c812d34.
 One `make signoff` ran on a clean checkout of ea436c5 with an empty
-`build/` and passed in one go (record 015): it built both levels from the
-RTL to GDS, signed off the tile and the top with the release bars
-(`signoff run --release`, nothing open), giving `SIGNOFF PASS vxu_tile` (28
-passed) and `SIGNOFF PASS vxu` (30 passed), ran every own check with a pass
-and built the hand-off views. Both layouts are identical to those of the
-earlier release build of record 014, whose two items that failed and were
-run again after their fixes (the top's recorded power figure and the model
-check's missing prerequisite) passed here without any step by hand.
-
-The locked outline goals and both `record` checks are judged, and
-`signoff/pending` is empty. Every figure below comes from that build; the
-commits after ea436c5 add the equivalence targets of the final netlists
-(not part of `make signoff`), documents, pictures and run records, and
-change no input of any build step. The run table and the record of every
-deciding run are in `runs/runs.rst`.
+`build/` and passed in one go (record 015), giving `SIGNOFF PASS vxu_tile`
+(28 passed) and `SIGNOFF PASS vxu` (30 passed) with the release bars, every
+own check with a pass and the hand-off views. Release 1.0 is rebuilt by
+`make signoff` in a clean checkout of ea436c5 with an empty `build/`. The
+run table and the record of every deciding run are in `runs/runs.rst`.
 
 RTL freeze is declared at commit 93b1106, the last commit that changed the
 RTL. The outline is frozen and locked as a goal on `die_area_um2`: the tile
@@ -76,14 +79,20 @@ with the measured figures of the release run at commit ea436c5 (record
 
 ## Open items and known weaknesses
 
-- **Thin flat hold margin.** Flat hold at FF is +2.5 ps at its worst, on
-  `scan_in[4]` into a tile's scan input in the functional mode; sign-off's
-  top-level hold is +6.3 ps on the tiles' views and +7.4 ps inside the tile.
-  Flat timing is 4 to 5 ps worse than either level alone there.
-- **Hold cells.** The top adds 7,908 hold cells, 5,947 of them on the stream
-  inputs, whose budgets count from the port registers' mean arrival while
-  the 5% early and late derates part the capturing register from that mean
-  by about 40 ps at hold (records 013 and 014).
+- **Thin flat hold margin.** In release 1.0 flat hold at FF is +2.47 ps at
+  its worst, on `stream_e_in[370]` into the west column's arriving
+  register, where the top alone reads +6.32 ps, because in flat timing the
+  port budget counts from a register mean that includes the tiles'
+  registers. Record 014 and this list named `scan_in[4]` for that figure;
+  that path is the worst one into a tile, at +19.8 ps
+  (`make own-functional-paths`). Release 1.1 pads the top's ends under
+  7 ps in its hold ECO for this reason.
+- **Hold cells.** The stream inputs' budgets count from the port
+  registers' mean arrival while the 5% early and late derates part the
+  capturing register from that mean by about 40 ps at hold, so every stream
+  input needs a hold delay (records 013 and 014). Release 1.1 gives it with
+  delay cells (about 4,100 at the top, against 5,947 buffers in release
+  1.0).
 - **Column target.** The column branches are padded on the flow's estimates
   and come out 12 ps ahead of the tiles' registers in flat timing of the
   routed block; nothing measures and corrects that gap in the flow.
@@ -98,13 +107,24 @@ with the measured figures of the release run at commit ea436c5 (record
   mutant check take longer with it.
 - **Tile placement.** The tile has no placement fences, and its units lie
   side by side from west to east rather than in one half per lane
-  (`runs/vxu_tile_units.png`, specification section 7.1).
+  (`runs/vxu_tile_units.png`, specification section 7.1). Lane regions were
+  tried in three arrangements and none matched the free placement
+  (record 017, design review DR-18).
 - **Equivalence in sign-off.** Sign-off's comparison of the tile's final
   netlist with the RTL leaves 190 of its 4,489 registers' next states
   (product bits of the lanes' multiply-add) to random runs of 20,000 cycles.
   The project's own equivalence proof of both levels' final netlists covers
-  them (record 015), but it was added after the release run and is not part
-  of `make signoff`.
+  them (record 015), and from release 1.1 on it is one of the own checks of
+  `make signoff`.
+- **Power goal.** The release's goal of 121.0 mW at full load is missed by
+  1.6% (122.9 mW, record 017) and stands open in `signoff/pending`, so the
+  top cannot pass sign-off with the release bars. The tile's registers and
+  clock tree draw 58% of its power and are clocked every cycle at full
+  load.
+- **Power count at the tile pins.** The tile's power run counts its
+  outputs' budget load of 4 fF, and the top's run counts the real wire on
+  the same nets (0.76 fF on average, 3.06 fF at most), so the block's power
+  figure counts that switching twice (record 016).
 - **DRC coverage.** Sign-off's deck ran on 149 of the top's 741
   windows and 36 of the tile's 64, as it draws them; the others were not
   checked (integration notes, section 10).
@@ -129,11 +149,12 @@ link to a folder outside the checkout:
 | `make final-tile`, `make eco-tile`, `make abstract-tile` | Routed tile, its hold ECO with GDS, and its views |
 | `make final-top`, `make eco-top` | Routed top, and its hold ECO with GDS |
 | `make own-checks` | The project's own scripts for what sign-off does not measure |
-| `make own-equivalence-final`, `make own-equivalence-final-bad` | Equivalence proof of both levels' final netlists against the RTL, and its bad case; not part of `make signoff` |
+| `make own-equivalence-final`, `make own-equivalence-final-bad` | Equivalence proof of both levels' final netlists against the RTL (one of the own checks), and its bad case |
+| `make own-functional-paths` | The worst functional paths of each level and flat, with and without scan ports, into `build/own/functional` |
 | `make views` | Hand-off views of both levels in `build/views`, with their list |
-| `make clock-report-top`, `make cell-breakdown` | The top's clock arrivals by group with the trunk's routed lengths, and its cells by cause |
+| `make clock-report-top`, `make cell-breakdown`, `make cell-breakdown-tile` | The top's clock arrivals by group with the trunk's routed lengths, and each level's cells and power by cause |
 | `make picture-tile`, `make picture-top` | The pictures in `runs/` |
-| `make signoff` | Both levels from a clean checkout to GDS, ECOs included, the sign-off command at each level with the release bars, the own checks and the views |
+| `make signoff` | Both levels from a clean checkout to GDS, ECOs included, the sign-off command at each level with the release bars, the own checks, the functional path report and the views |
 
 The sign-off command `signoff` is required. `signoff run signoff/vxu_tile.toml`
 and `signoff run signoff/vxu.toml` judge the two levels, tile first. The
