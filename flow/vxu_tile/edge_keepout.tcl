@@ -23,13 +23,18 @@
 # The flow's final stage deletes the blockages, so the abstract sees that
 # metal as empty.
 #
+# With the port buffers beside their pins (port_buffers.tcl), the tile's own
+# M6 wires came up to the edge beside the corner pins w_thru[0], and the top's
+# line ends on those M6 pins broke the same rule (record 017: 16 markers, one
+# in each tile), so M6 is kept free beside its pins as well.
+#
 # Sourced after the grid is built, so that the straps are kept clear and the
 # grid's own channel repair does not see the blockages.
 
 set keepout_beyond     0.3
 set keepout_spacing    0.024
 set keepout_ahead      0.05
-set keepout_layers     {M4 M5}
+set keepout_layers     {M4 M5 M6}
 set keepout_own_track  {M5}
 
 set block [ord::get_db_block]
