@@ -155,7 +155,7 @@ run-eco-tile-spef:
 	$(call eco_spef,vxu_tile)
 
 run-eco-tile:
-	$(call eco,vxu_tile,$(TILE_NETLIST),$(TILE_SDC),$(TILE_ECO_MARGIN),ECO_KEEPOUT_TCL=$(CURDIR)/flow/vxu_tile/edge_keepout.tcl)
+	$(call eco,vxu_tile,$(TILE_NETLIST),$(TILE_SDC),$(TILE_ECO_MARGIN),ECO_KEEPOUT_TCL=$(CURDIR)/flow/vxu_tile/eco_keepout.tcl)
 
 $(TILE)/abstract.sum: FORCE $(TILE)/eco.sum
 	$(call when_changed,$@,$(TILE)/eco.sum $(TILE_SDC) $(TILE_FLOW) $(TILE_LATE),run-abstract-tile,$(TILE_VIEWS)/vxu_tile.lef)

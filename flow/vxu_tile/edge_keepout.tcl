@@ -26,7 +26,11 @@
 # With the port buffers beside their pins (port_buffers.tcl), the tile's own
 # M6 wires came up to the edge beside the corner pins w_thru[0], and the top's
 # line ends on those M6 pins broke the same rule (record 017: 16 markers, one
-# in each tile), so M6 is kept free beside its pins as well.
+# in each tile), so M6 is kept free beside its pins as well, from global
+# routing on (global_route.tcl), since blockages set at the floorplan change
+# the placement. The abstract is not cut further on M6: the top's router then
+# ran wires into the cut and touched the tile's own wires of the pins' nets
+# (285 faults in extraction).
 #
 # Sourced after the grid is built, so that the straps are kept clear and the
 # grid's own channel repair does not see the blockages.
@@ -34,8 +38,10 @@
 set keepout_beyond     0.3
 set keepout_spacing    0.024
 set keepout_ahead      0.05
-set keepout_layers     {M4 M5 M6}
-set keepout_own_track  {M5}
+if { ![info exists keepout_layers] } {
+  set keepout_layers    {M4 M5}
+  set keepout_own_track {M5}
+}
 
 set block [ord::get_db_block]
 set tech  [[ord::get_db] getTech]

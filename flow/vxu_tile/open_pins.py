@@ -15,13 +15,13 @@ import sys
 # M4 and M5 (the kit's spacing table), so the cut leaves 0.08 um beside a pin.
 CLEARANCE = 0.08
 
-# The tile keeps the tracks beside its M4 to M6 pins free for 0.3 um past
+# The tile keeps the tracks beside its M4 and M5 pins free for 0.3 um past
 # each pin's inner end (edge_keepout.tcl), and the cut goes as far, so that
 # no obstruction stands ahead of or beside a line end of the top's on the
 # pin. The pin's own net may go on inside the cut: no other net can reach
 # that part of the track, since the pin closes it at the edge and the tracks
 # beside it are empty.
-FORWARD = {"M4": 0.3, "M5": 0.3, "M6": 0.3}
+FORWARD = {"M4": 0.3, "M5": 0.3}
 
 path = sys.argv[1]
 text = open(path).read()
