@@ -211,6 +211,28 @@ Placed cells, top                   35,063     31,119     28,642     29,064
 Placed cells, block                 255,001    248,383    243,802    244,152
 ==================================  =========  =========  =========  =========
 
+The first routing check of layout D failed 16 end-of-line markers on M6,
+one in each tile, where the top's wire ends on the tile's corner pin
+``w_thru[0]``:
+
+::
+
+    FAIL  routing      5 of 6 items passed, 407 s
+          fail rules/Lef58EolKeepOut/M6: 16 in .../routing/violations.txt: _05889_ and inst:g_tile[0].u_tile at 10.870 27.448 um, ...
+
+With the port buffers beside the pins, the tile's own M6 wires came up to
+the edge beside that pin. The first fix kept the M6 tracks beside the
+tile's pins free for 0.3 um past each pin from the floorplan on, and cut
+the abstract's obstructions as far, as on M4 and M5. The top's extraction
+then stopped on 285 nets that touched metal of another net
+(``RCX-0577``): the top's router had run wires into the cut, where the
+tile's own wires of the pins' nets lie. The blockages set at the floorplan
+had also moved the tile's placement, and the tile came out with 310 more
+cells. The abstract is therefore cut as before, and the M6 keepout is set
+ahead of global routing only (``flow/vxu_tile/global_route.tcl``), so that
+the placement is that of layout D. The tile then has 26,901 cells at global
+route (D: 26,886). The layouts with this keepout are those of record 018.
+
 The top's hold ECO first padded every end under 5 ps on sign-off's
 parasitics of the routed top, as in release 1.0, and the top then read
 +4.6 ps at FF on ``s_axi_wdata[28]`` into a register-file byte. The ECO
@@ -265,8 +287,9 @@ is listed in ``signoff/pending`` with this figure.
 Not checked
 ===========
 
-Only the power, slack, electrical and clock checks ran on the layouts of
-this record. The full sign-off of the kept layouts is record 018. Glitch
+Only the power, slack, electrical, placement, routing and clock checks
+ran on the layouts of this record. The full sign-off of the layouts with
+the M6 keepout is record 018. Glitch
 power is left out by sign-off. The lane regions were judged at placement
 alone. The power of each try at a stage is the flow's estimate with a
 default activity, which does not follow the workload.
