@@ -98,9 +98,11 @@ export CONSTRAINTS_SDC        = $(SDC_FILE)
 
 # A hold margin of 20 ps took 3,371 hold buffers, most of them on the scan
 # chains, and left global routing one track short. 10 ps gave 2.7 ps of hold
-# at FF in sign-off with no overflow.
+# at FF in sign-off with no overflow, and 7.4 ps once the repair kept slack
+# in hand. Without that, 8 ps serves, with about 200 fewer hold cells
+# (record 017).
 export SETUP_SLACK_MARGIN  = 10
-export HOLD_SLACK_MARGIN   = 10
+export HOLD_SLACK_MARGIN   = 8
 
 # The tile runs no power recovery after the tree (POWER_SLACK_FLOOR, as at
 # the top): below the floor it first sped cells up, and it left more SLVT

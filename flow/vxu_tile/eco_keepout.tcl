@@ -7,4 +7,5 @@ source [file join [file dirname [info script]] edge_keepout.tcl]
 
 set keepout_layers    {M6}
 set keepout_own_track {}
+set keepout_via_below {M6}
 source [file join [file dirname [info script]] edge_keepout.tcl]

@@ -23,14 +23,16 @@
 # The flow's final stage deletes the blockages, so the abstract sees that
 # metal as empty.
 #
-# With the port buffers beside their pins (port_buffers.tcl), the tile's own
-# M6 wires came up to the edge beside the corner pins w_thru[0], and the top's
-# line ends on those M6 pins broke the same rule (record 017: 16 markers, one
-# in each tile), so M6 is kept free beside its pins as well, from global
-# routing on (global_route.tcl), since blockages set at the floorplan change
-# the placement. The abstract is not cut further on M6: the top's router then
-# ran wires into the cut and touched the tile's own wires of the pins' nets
-# (285 faults in extraction).
+# With the port buffers beside their pins (port_buffers.tcl), the tile's wire
+# of the corner pin w_thru[0] dropped from M6 by a via just past the pin's
+# end, and the top's line ends on that pin broke the same rule against the
+# via (record 017: 16 markers, one in each tile). From global routing on
+# (global_route.tcl), since blockages set at the floorplan change the
+# placement, M6 is kept free beside its pins and M5 under them to 0.1 um past
+# each pin, so that the tile's wire leaves an M6 pin along its own track. The
+# abstract is not cut further on M6: the top's router then ran wires into
+# the cut and touched the tile's own wires of the pins' nets (285 faults in
+# extraction).
 #
 # Sourced after the grid is built, so that the straps are kept clear and the
 # grid's own channel repair does not see the blockages.
@@ -42,12 +44,17 @@ if { ![info exists keepout_layers] } {
   set keepout_layers    {M4 M5}
   set keepout_own_track {M5}
 }
+if { ![info exists keepout_via_below] } {
+  set keepout_via_below {}
+}
+array unset below_pieces
 
 set block [ord::get_db_block]
 set tech  [[ord::get_db] getTech]
 set dbu   [$block getDbUnitsPerMicron]
 set die   [$block getDieArea]
 set beyond     [expr { round($keepout_beyond * $dbu) }]
+set via_clear  [expr { round(0.1 * $dbu) }]
 set space      [expr { round($keepout_spacing * $dbu) }]
 set ahead      [expr { round($keepout_ahead * $dbu) }]
 set inset      [expr { round(0.006 * $dbu) }]
@@ -163,11 +170,33 @@ foreach key [lsort [array names keepout_pins]] {
         set pieces($piece) 1
       }
     }
+    # Below a pin on a layer of keepout_via_below, the layer underneath is
+    # blocked from the edge to past the pin's own end-of-line keepout, so
+    # that the tile's wire leaves the pin along its own track and drops no
+    # via just past the pin's end, where the top's line end on the pin
+    # would see it.
+    if { $layer in $keepout_via_below } {
+      switch $edge {
+        W { set below [list [$die xMin] $y0 [expr { $inner + $via_clear }] $y1] }
+        E { set below [list [expr { $inner - $via_clear }] $y0 [$die xMax] $y1] }
+        S { set below [list $x0 [$die yMin] $x1 [expr { $inner + $via_clear }]] }
+        N { set below [list $x0 [expr { $inner - $via_clear }] $x1 [$die yMax]] }
+      }
+      lappend below_pieces($layer) $below
+    }
   }
   foreach piece [array names pieces] {
     odb::dbObstruction_create $block $tech_layer {*}$piece
     incr keepout_count
   }
   utl::info FLW 930 "Edge keepout on $layer at the $edge edge: [llength $keepout_pins($key)] pins, [array size pieces] blocked tracks"
+}
+foreach layer [array names below_pieces] {
+  set under [[$tech findLayer $layer] getLowerLayer]
+  set under [$under getLowerLayer]
+  foreach piece $below_pieces($layer) {
+    odb::dbObstruction_create $block $under {*}$piece
+  }
+  utl::info FLW 932 "Edge keepout under $layer pins on [$under getName]: [llength $below_pieces($layer)] pins"
 }
 utl::info FLW 931 "Edge keepout: $keepout_count blocked tracks to [format %.2f $keepout_beyond] um past the pins"

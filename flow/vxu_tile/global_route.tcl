@@ -11,4 +11,5 @@ split_grt_hold_repair
 # M6 kept free beside the side pins
 set keepout_layers    {M6}
 set keepout_own_track {}
+set keepout_via_below {M6}
 source [file join [file dirname [info script]] edge_keepout.tcl]
