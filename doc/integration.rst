@@ -62,8 +62,9 @@ are build products and are not kept in the repository.
        budgets written against a named register near the mean arrival.
 
 The block's model was compared with the top's own timing on every port arc
-at SS and FF (``make own-model-check``, run 014). Every interface agrees
-within 6.1 ps (the hold of ``instr_valid`` at SS), against the check's limit of 10 ps.
+at SS and FF (``make own-model-check``, record 018). Every interface agrees
+within 6.9 ps (the hold of ``s_axi_araddr[6]`` at SS), against the check's
+limit of 10 ps.
 
 3. Abutment and pin order
 =========================
@@ -255,7 +256,7 @@ pins are driven at 100 MHz.
 
 The insertion from each pin to the block's port registers is listed below
 (sign-off's mean arrival at the port registers, and flat timing at SS for
-the range over all flops, run 014). The port budgets of section 9 count from
+the range over all flops, record 018). The port budgets of section 9 count from
 the mean arrival. The chip's tree should deliver each clock to its pin early
 enough that this mean lines up with the neighbouring slices' port
 registers.
@@ -264,12 +265,12 @@ registers.
 Clock        Corner  Port registers,   All flops (flat)  Port registers from
                      mean arrival                        their mean (flat)
 ===========  ======  ================  ================  ===================
-``clk``      SS      475.1 ps          493 to 534 ps     17.0 ps
-``clk``      TT      358.4 ps
-``clk``      FF      292.0 ps
-``axi_clk``  SS      463.3 ps          486 to 511 ps     13.2 ps
-``axi_clk``  TT      347.4 ps
-``axi_clk``  FF      281.7 ps
+``clk``      SS      471.9 ps          486 to 535 ps     23.7 ps
+``clk``      TT      356.0 ps
+``clk``      FF      289.9 ps
+``axi_clk``  SS      467.2 ps          482 to 514 ps     18.8 ps
+``axi_clk``  TT      350.5 ps
+``axi_clk``  FF      284.3 ps
 ===========  ======  ================  ================  ===================
 
 5. Resets
@@ -337,25 +338,28 @@ full-load power, which is 2.4% at full load. The drops of the two levels
 add, so the top is held to 2.0% from the bump landings to the tile pins and
 each tile to 0.4% from its pins to its rails. The package, the bumps and any
 drop above the bump landings are outside these figures. Sign-off measured
-the figures below at SS on the sustained run (run 014); the maps
+the figures below at SS on the sustained run (record 018); the maps
 are ``runs/drop_vxu_VDD.png``, ``runs/drop_vxu_VSS.png`` and the tile's
 ``runs/drop_vxu_tile_VDD.png`` and ``runs/drop_vxu_tile_VSS.png``.
 
 =======  ================  ================  ==================================
 Level    VDD               VSS               Worst point
 =======  ================  ================  ==================================
-Top      1.773%            1.934%            supply pins of tiles 7 and 6 at
+Top      1.744%            1.907%            supply pins of tiles 7 and 6 at
                                              x = 14.4 um, near the north end
-Tile     0.178%            0.166%            clock buffers at x = 134.4 um,
-                                             y = 13.5 to 13.8 um in the tile
-Summed   2.439%            2.625%            at 1.25 times full load
+Tile     0.150%            0.166%            clock buffers at x = 134.8 um
+                                             (VDD) and x = 29.7 um (VSS)
+Summed   2.368%            2.592%            at 1.25 times full load
 =======  ================  ================  ==================================
 
-The block draws 127.7 mW at full load on the sustained run, of which the
-eight tiles take 106.7 mW and the top's own cells 21.0 mW. Idle it draws
-9.6 mW (7.6% of full load, target 15%), and with two tiles busy 38.9 mW
-(30.5%, target 40%), all at SS from sign-off's power of the final netlists
-(run 014, ``make own-power-ratios``).
+The block draws 122.5 mW at full load on the sustained run, of which the
+eight tiles take 106.5 mW and the top's own cells 16.1 mW. Idle it draws
+9.40 mW (7.7% of full load, target 15%), and with two tiles busy
+37.5 mW (30.6%, target 40%), all at SS from sign-off's power of the
+final netlists (record 018, ``make own-power-ratios``). Each tile's power
+run counts its outputs' budget load of 4 fF, and the top's run counts the
+real wire on the same nets, so that switching is counted twice in the
+block's figure (record 016).
 
 9. Timing at the block ports
 ============================
@@ -430,11 +434,13 @@ The block's sign-off and the project's own checks leave out the items
 below. The chip's own checks must cover them where they matter.
 
 * **DRC coverage.** Sign-off's DRC deck runs on a drawn subset of the die's
-  10 um windows, 149 of the top's 741 and 36 of the tile's 64 in the
-  release run (record 015). The other windows were not checked.
+  10 um windows. It ran on 36 of the tile's 64 windows on the release 1.1
+  tile (record 018), and on 149 of the top's 741 windows on release 1.0
+  (record 015); it has not run on the release 1.1 top. The other windows
+  were not checked.
 * **DRC rules not judged.** Markers in the rules that the kit's stock blocks
-  also break are counted but not judged. In the release run the tile has
-  25,855 such markers in 10 rules, and the top 265,108 in 13.
+  also break are counted but not judged. The release 1.1 tile has 25,186
+  such markers in 10 rules, and the release 1.0 top had 265,108 in 13.
 * **LVS.** No LVS with device extraction was run, as the kit has no LVS
   deck. Sign-off's own check compares each cell's layout with the library's,
   traces the metal and vias of the GDS to every pin for opens, shorts and
@@ -459,11 +465,12 @@ below. The chip's own checks must cover them where they matter.
   capture cycle was simulated, and no ATPG pattern set or fault coverage is
   given.
 * **Equivalence.** Sign-off's comparison of the tile's final netlist with
-  the RTL proves all 392 outputs and 4,299 of the 4,489 registers' next
-  states, and checks the other 190 (product bits of the lanes'
-  multiply-add) by 64 random runs of 20,000 cycles only. The project's own
+  the RTL proves all 392 outputs and most registers' next states, and
+  checks 187 of 13,859 compare points (product bits of the lanes'
+  multiply-add) by random runs of 20,000 cycles only. The project's own
   equivalence proof covers the final netlists of both levels
-  (``make own-equivalence-final``, record 015). Both hold ``scan_en`` at 0:
+  (``make own-equivalence-final``, one of the own checks of ``make
+  signoff``). Both hold ``scan_en`` at 0:
   the shift mode is covered by the chain shift simulation only.
 * **Routing rule of the clock roots.** The clock trees' root nets are routed
   with a non-default rule of double spacing. Sign-off's routing check holds

@@ -230,8 +230,21 @@ tile's own wires of the pins' nets lie. The blockages set at the floorplan
 had also moved the tile's placement, and the tile came out with 310 more
 cells. The abstract is therefore cut as before, and the M6 keepout is set
 ahead of global routing only (``flow/vxu_tile/global_route.tcl``), so that
-the placement is that of layout D. The tile then has 26,901 cells at global
-route (D: 26,886). The layouts with this keepout are those of record 018.
+the placement is that of layout D. The tile then had 26,901 cells at global
+route (D: 26,886), but the top's routing check still failed the same 16
+markers. The tile's wire of ``w_thru[0]`` left the pin by a via 0.012 um
+past the pin's end (DEF: ``NEW M6 ( 16 38416 ) ( 60 * )`` and ``VIA56`` at
+x = 0.060 um), since the pin's buffer now stands 1.7 um away, and the
+top's line end on the pin saw that via. M5 is now also kept free under each
+M6 side pin to 0.1 um past it, so that the wire leaves the pin along M6
+(the same net then drops at x = 0.492 um), and the top's routing check
+passed.
+
+Without slack kept in hand, the tile's hold margin of 10 ps left more than
+the release needs, so it is 8 ps. With both changes the tile has 26,842
+cells (F, with the M5 keepout and a margin of 10 ps: 27,071), hold +6.4 ps
+and setup +15.0 ps. A setup margin of 20 ps gave +41.3 ps of setup at 27,050
+cells (record 018). The layouts with these changes are those of record 018.
 
 The top's hold ECO first padded every end under 5 ps on sign-off's
 parasitics of the routed top, as in release 1.0, and the top then read
@@ -271,12 +284,12 @@ draw less than before.
 Full-load power
 ===============
 
-The block draws 122.9 mW at SS on the sustained workload, against the
-release's goal of 121.0 mW, which is 1.6% short. The attempts were the hold
-and cell choices (126.2 mW, with the top's electrical check failing), the
-tile's port buffers at its pins (123.5 mW), and the tile without power
-recovery (122.9 mW), with flop sizes judged at global route. The tile draws
-13.35 mW, of which the registers take 44% and the clock tree 14% in record
+Layout D draws 122.9 mW at SS on the sustained workload, and the layouts
+of record 018 122.5 mW, against the release's goal of 121.0 mW, which is
+1.3% short. The attempts were the hold and cell choices (126.2 mW, with the
+top's electrical check failing), the tile's port buffers at its pins (123.5
+mW), and the tile without power recovery (122.9 mW), with flop sizes judged
+at global route. The tile draws 13.3 mW, of which the registers take 44% and the clock tree 14% in record
 016. Those are clocked every cycle under full load, and no layout change
 reaches them. The tile's output budget of 4 fF is also counted in the
 tile's power while the top counts the real wire on the same nets. The top's

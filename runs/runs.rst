@@ -37,6 +37,8 @@ Run  Level  Stage reached      WNS         TNS      Hold        Overflow  DRC   
 015  top    ECO, GDS           +119.2      0        +6.3        0         0      4838 (35,063)
 017  tile   ECO, GDS, views    +28.0       0        +7.4        0         0      3772 (26,886)
 017  top    ECO, GDS           +51.4       0        +5.1        0         0      4078 (29,064)
+018  tile   ECO, GDS, views    +15.0       0        +6.4        0         0      3749 (26,842)
+018  top    ECO, GDS           +27.9       0        +6.6        0         0      4061 (28,854)
 ===  =====  =================  ==========  =======  ==========  ========  =====  ================
 
 The cell count, where given, excludes fill and decap cells, and from run 007
@@ -67,3 +69,4 @@ The runs that decided something have a record of their own:
 - ``015-clean-signoff.rst``: release 1.0 from one clean ``make signoff`` of the release commit that passed in one go, and the equivalence proof of the final netlists
 - ``016-power-breakdown.rst``: power and placed cells of release 1.0 by class, unit and kind at both levels, and the classes that a change can recover
 - ``017-power-recovery.rst``: release 1.1's changes at each cause (delay cells for hold, no slack kept in hand, cells not to use, power recovery, the tile's port buffers at its pins), the tries that were not kept (unbuffered top ports, placement without its trial repairs, lane regions, flop sizes), and the power goal that is missed
+- ``018-release-signoff.rst``: sign-off of the release 1.1 layouts on a step-by-step build (the tile in full with the release bars, the top without its deck, mutants, bench and coverage), the own checks, and release 1.1 against 1.0

@@ -14,23 +14,25 @@ edge, 17 cycles after its operands arrive. The block is built in ASAP7 at
 
 ![Routed top](runs/vxu.png)
 
-*The routed top after its hold ECO, 181.6 x 386.64 um, with the eight tiles
-in mirrored pairs (runs 014 and 015, which built identical layouts).*
+*The routed top of release 1.1 after its hold ECO, 181.6 x 386.64 um, with
+the eight tiles in mirrored pairs (record 018).*
 
 ## Releases
 
 Release 1.1 recovers power and area at the same function, outline, pins and
-constraints (record 017). Against release 1.0, the hold repairs use the
-library's delay cells and keep no slack in hand beyond their margin, the
-fractional-drive logic cells are allowed to repair, the tile's port buffers
-stand beside its pins, the top's port buffers are the smallest RVT buffer,
-and the top recovers power after its tree. On the step-by-step build of
-record 017 the block draws 122.9 mW at full load (release 1.0: 127.7 mW)
-and places 8 x 26,886 + 29,064 = 244,152 cells (release 1.0: 255,001). The
-release's power goal of 121.0 mW, judged by the top's sign-off, is not met
-and stands open in `signoff/pending`. The clean release run of release 1.1
-has not been made yet, so the targets table below is still that of release
-1.0.
+constraints (records 016 to 018). Against release 1.0, the hold repairs use
+the library's delay cells and keep no slack in hand beyond their margin,
+the fractional-drive logic cells are allowed to repair, the tile's port
+buffers stand beside its pins, the top's port buffers are the smallest RVT
+buffer, and the top recovers power after its tree. The layouts of release
+1.1 come from commit 6eca293 and were signed off on a step-by-step build
+(record 018). The tile passes sign-off with the release bars (`SIGNOFF PASS
+vxu_tile`, 28 passed). The top passed every check that ran (25 of them),
+but its deck, mutant, bench and coverage checks were not run on these
+layouts, and its power goal of 121.0 mW is missed (122.5 mW) and stands
+open in `signoff/pending`, so the top cannot pass the release bars. The one
+`make signoff` of a clean checkout that a release needs has not been made
+for release 1.1. The figures below come from record 018.
 
 Release 1.0 is commit ea436c5, whose build inputs equal those of c812d34.
 One `make signoff` ran on a clean checkout of ea436c5 with an empty
@@ -42,65 +44,93 @@ run table and the record of every deciding run are in `runs/runs.rst`.
 
 RTL freeze is declared at commit 93b1106, the last commit that changed the
 RTL. The outline is frozen and locked as a goal on `die_area_um2`: the tile
-is 160.0 x 38.88 um (6,221 um2, 144 rows of 0.27 um), 61.4% utilized, and
-the top's die is 181.6 x 386.64 um (70,214 um2), with the tiles taking
-49,766 um2 and the top's own cells 4,838 um2. The block places 8 x 27,491 +
-35,063 = 255,001 cells, against the specification's estimate of about
-231,000; records 013 and 014 break the top's cells down by cause.
+is 160.0 x 38.88 um (6,221 um2, 144 rows of 0.27 um) and the top's die is
+181.6 x 386.64 um (70,214 um2), with the tiles taking 49,766 um2 and the
+top's own cells 4,061 um2. The block places 8 x 26,842 + 28,854 = 243,590
+cells, against the specification's estimate of about 231,000; records 016
+and 017 break the cells and the power down by cause.
 
 ## Targets and measured results
 
 The targets of the block implementation specification are compared below
-with the measured figures of the release run at commit ea436c5 (record
-015, the same layouts and figures as record 014).
+with the measured figures of the release 1.1 layouts (record 018).
 
 | Target | Limit | Tile | Top | Source |
 |---|---|---|---|---|
-| Setup slack at SS, func and shift | >= 0 | +29.2 ps | +119.2 ps; flat +29.2 ps | sign-off slack; own flat timing |
-| Hold slack at FF, func and shift | >= 0 | +7.4 ps | +6.3 ps; flat +2.5 ps, +7.4 ps inside the tiles | sign-off slack; own flat timing |
+| Setup slack at SS, func and shift | >= 0 | +15.0 ps | +27.9 ps; flat +27.9 ps | sign-off slack; own flat timing |
+| Hold slack at FF, func and shift | >= 0 | +6.4 ps | +6.6 ps; flat +3.4 ps | sign-off slack; own flat timing |
 | Results per cycle, sustained run | 16 | 16 | 16 | testbench, `test=workload` |
 | Latency, arriving to departing register | <= 18 (two ALUs) | 17 | 17 | testbench |
-| SLVT share of cells | <= 25% | 7.9% | 2.1% | own script, `make own-vt-share` |
-| Clock insertion, pin to any flop | <= 600 ps | 197 ps | 493 to 534 ps flat | sign-off clocks; own flat clock tree |
-| Clock skew | <= 100 ps | 22.7 ps | 40.2 ps flat | as above |
-| Port registers from their mean | within 45 ps | 5.8 ps | 17.0 ps flat | as above |
-| Idle power share of full load | <= 15% | | 7.6% (9.6 mW) | own script, `make own-power-ratios` |
-| Two-tile power share of full load | <= 40% | | 30.5% (38.9 mW) | as above |
-| Static IR drop at full load | tile 0.4%, top 2.0% | 0.18% | 1.77% VDD, 1.93% VSS | sign-off ir |
-| Static IR drop, levels summed, 1.25 x full load | <= 3% per rail | | 2.44% VDD, 2.63% VSS | own script, `make own-ir-sum` |
-| Timing model against the top's own timing | within 10 ps | | within 6.1 ps (SS and FF) | own script, `make own-model-check` |
+| SLVT share of cells | <= 25% | 6.8% | 0.8% | own script, `make own-vt-share` |
+| Clock insertion, pin to any flop | <= 600 ps | 197 ps | 486 to 535 ps flat | sign-off clocks; own flat clock tree |
+| Clock skew | <= 100 ps | 16.5 ps | 48.7 ps flat | as above |
+| Port registers from their mean | within 45 ps | 7.1 ps | 23.7 ps flat | as above |
+| Idle power share of full load | <= 15% | | 7.7% (9.40 mW) | own script, `make own-power-ratios` |
+| Two-tile power share of full load | <= 40% | | 30.6% (37.54 mW) | as above |
+| Static IR drop at full load | tile 0.4%, top 2.0% | 0.15% VDD, 0.17% VSS | 1.74% VDD, 1.91% VSS | sign-off ir |
+| Static IR drop, levels summed, 1.25 x full load | <= 3% per rail | | 2.37% VDD, 2.59% VSS | own script, `make own-ir-sum` |
+| Timing model against the top's own timing | within 10 ps | | within 6.9 ps (SS and FF) | own script, `make own-model-check` |
 | Router and LEF rules | no marker | 0 | 0 | sign-off routing |
-| DRC | no marker beyond a stock block's | 0 | 0 (149 of 741 windows) | sign-off drc |
+| DRC | no marker beyond a stock block's | 0 (36 of 64 windows) | not run on 1.1 | sign-off drc |
 | Outline (locked goal on die_area_um2) | tile 6,221, top 70,214 um2 | 6,220.8 | 70,213.8 | sign-off goals |
-| Full-load power at SS | estimate only | 13.3 mW | 127.7 mW (tiles 106.7) | sign-off power |
-| Coverage, lines and branches | >= 90% | 100% | 100% | sign-off coverage |
-| Mutants caught, all and control | 26 of 30, 14 of 20 | 30, 20 | 30, 20 | sign-off mutants |
-| Cells (synthesized) | tile 54,000, top 30,000 | 24,618 | 15,032 | synthesis |
+| Full-load power at SS | estimate only | 13.31 mW | 122.5 mW (tiles 106.5) | sign-off power |
+| Coverage, lines and branches | >= 90% | 100% | 100% (1.0) | sign-off coverage |
+| Mutants caught, all and control | 26 of 30, 14 of 20 | 30, 20 | 30, 20 (1.0) | sign-off mutants |
+| Cells (synthesized) | tile 54,000, top 30,000 | 24,618 | 15,088 | synthesis |
+
+The release's own targets are compared with release 1.0 below. The margins
+are sign-off's at each level and the own flat timing check's across it.
+
+| Figure | Release 1.1 target | Release 1.0 | Release 1.1 |
+|---|---|---|---|
+| Full-load power at SS, block | <= 121.0 mW | 127.74 mW | 122.52 mW (open) |
+| Idle power | <= 9.6 mW | 9.65 mW | 9.40 mW |
+| Two-tile power | <= 38.9 mW | 38.93 mW | 37.54 mW |
+| Placed cells, tile / top / block | block <= 245,000 | 27,491 / 35,063 / 255,001 | 26,842 / 28,854 / 243,590 |
+| Setup at SS, tile / top / flat | >= +20 ps | +29.2 / +119.2 / +29.2 ps | +15.0 (missed) / +27.9 / +27.9 ps |
+| Hold at FF, tile / top / flat | >= +5, flat >= +2.5 ps | +7.4 / +6.3 / +2.5 ps | +6.4 / +6.6 / +3.4 ps |
+| Drop at full load, top VDD / VSS | within limits | 1.77% / 1.93% | 1.74% / 1.91% |
+| SLVT share, tile / top | no higher than 1.0 | 7.9% / 2.1% | 6.8% / 0.8% |
 
 ## Open items and known weaknesses
 
-- **Thin flat hold margin.** In release 1.0 flat hold at FF is +2.47 ps at
-  its worst, on `stream_e_in[370]` into the west column's arriving
-  register, where the top alone reads +6.32 ps, because in flat timing the
-  port budget counts from a register mean that includes the tiles'
-  registers. Record 014 and this list named `scan_in[4]` for that figure;
-  that path is the worst one into a tile, at +19.8 ps
-  (`make own-functional-paths`). Release 1.1 pads the top's ends under
-  7 ps in its hold ECO for this reason.
+- **Release 1.1 not signed off in full.** The release 1.1 layouts were
+  signed off on a step-by-step build (record 018): the tile in full with
+  the release bars, the top without its deck, mutant, bench and coverage
+  checks. The one `make signoff` of a clean checkout that closes a release
+  has not been run for release 1.1.
+- **Power goal.** The release's goal of 121.0 mW at full load is missed by
+  1.3% (122.5 mW) and stands open in `signoff/pending`, so the top cannot
+  pass the release bars. The tile's registers and clock tree draw 58% of
+  its power and are clocked every cycle at full load (records 016 and 017).
+- **Tile setup margin.** The tile's setup slack at SS is +15.0 ps, under
+  the release's margin of +20 ps, on the path from `instr_valid` to the
+  decoded instruction register, which hold repair padded with delay cells.
+  A tile built with a setup margin of 20 ps read +41.3 ps but placed 208
+  more cells, which puts the block over its cell target (record 018).
+- **Thin flat hold margin.** Flat hold at FF is +3.4 ps at its worst in
+  release 1.1 (release 1.0: +2.47 ps on `stream_e_in[370]` into the west
+  column's arriving register, where the top alone read +6.32 ps, because in
+  flat timing the port budget counts from a register mean that includes the
+  tiles' registers). Record 014 and this list named `scan_in[4]` for the
+  1.0 figure; that path is the worst one into a tile
+  (`make own-functional-paths`).
 - **Hold cells.** The stream inputs' budgets count from the port
   registers' mean arrival while the 5% early and late derates part the
   capturing register from that mean by about 40 ps at hold, so every stream
   input needs a hold delay (records 013 and 014). Release 1.1 gives it with
-  delay cells (about 4,100 at the top, against 5,947 buffers in release
-  1.0).
-- **Column target.** The column branches are padded on the flow's estimates
-  and come out 12 ps ahead of the tiles' registers in flat timing of the
-  routed block; nothing measures and corrects that gap in the flow.
+  delay cells, about 4,300 at the top against 7,908 hold buffers in
+  release 1.0.
+- **Column target.** The column branches are padded on the flow's
+  estimates. In release 1.0 they came out 12 ps ahead of the tiles'
+  registers in flat timing; in release 1.1 the port registers' flat mean is
+  505.5 ps against 508.6 ps, and the gap to the tiles' registers was not
+  measured again. Nothing in the flow measures and corrects that gap.
 - **Side-pin ECO.** The top's ECO keeps M5 out of a 0.3 um band inside the
   tiles' side edges, because the tile's abstract does not show the tile's
   own V4 at a side pin's end (record 013). An abstract that showed it would
   remove the need for the band.
-- **Margins.** The top's drop on VSS is 1.93% against its 2.0% share.
+- **Margins.** The top's drop on VSS is 1.91% against its 2.0% share.
 - **Bench time.** The top's idle run idles past 524,288 edges to reach the
   carry into bit 19 of the idle counters, and all runs take 43 s together,
   over the 40 s that sign-off's bench asks for; gate simulation and the
@@ -111,23 +141,18 @@ with the measured figures of the release run at commit ea436c5 (record
   tried in three arrangements and none matched the free placement
   (record 017, design review DR-18).
 - **Equivalence in sign-off.** Sign-off's comparison of the tile's final
-  netlist with the RTL leaves 190 of its 4,489 registers' next states
-  (product bits of the lanes' multiply-add) to random runs of 20,000 cycles.
-  The project's own equivalence proof of both levels' final netlists covers
-  them (record 015), and from release 1.1 on it is one of the own checks of
-  `make signoff`.
-- **Power goal.** The release's goal of 121.0 mW at full load is missed by
-  1.6% (122.9 mW, record 017) and stands open in `signoff/pending`, so the
-  top cannot pass sign-off with the release bars. The tile's registers and
-  clock tree draw 58% of its power and are clocked every cycle at full
-  load.
+  netlist with the RTL leaves 187 of 13,859 compare points (product bits of
+  the lanes' multiply-add) to random runs of 20,000 cycles. The project's
+  own equivalence proof of both levels' final netlists covers them, and
+  from release 1.1 on it is one of the own checks of `make signoff`.
 - **Power count at the tile pins.** The tile's power run counts its
   outputs' budget load of 4 fF, and the top's run counts the real wire on
   the same nets (0.76 fF on average, 3.06 fF at most), so the block's power
   figure counts that switching twice (record 016).
-- **DRC coverage.** Sign-off's deck ran on 149 of the top's 741
-  windows and 36 of the tile's 64, as it draws them; the others were not
-  checked (integration notes, section 10).
+- **DRC coverage.** Sign-off's deck ran on 36 of the release 1.1 tile's
+  64 windows and on 149 of the release 1.0 top's 741, as it draws them; the
+  others were not checked, and the deck has not run on the release 1.1 top
+  (integration notes, section 10).
 
 ## Building and testing
 
