@@ -5,11 +5,11 @@
 This run signs off the layouts of release 1.1 at commit 6eca293, the last
 commit that changed an input of a build step, on a step-by-step build of
 both levels. It is not the one ``make signoff`` of a clean checkout that a
-release needs: the clean runs started at 1bb85c5 and 325fb32 were stopped
-when the top's layout failed (record 017), and no later clean run fitted in
-the time left. The tile's sign-off ran in full with the release bars, the
-top's without its deck, mutant, bench and coverage checks, and the own
-checks ran on the same build.
+release needs: the clean run started at 1bb85c5 stopped when the top's
+extraction failed (record 017), and no later clean run fitted in the time
+left. The tile's sign-off ran in full with the release bars, the
+top's without its deck, mutant and coverage checks, and the own checks ran
+on the same build.
 
 Layouts
 =======
@@ -49,8 +49,7 @@ Sign-off of the top
 ===================
 
 The top's sign-off ran every check but the deck (``drc``), the mutants, the
-bench and the coverage, which take most of a run and depend on the RTL and
-the testbench alone, except the deck. It started before the tile's run had
+bench and the coverage, which take most of a run; the bench ran later. It started before the tile's run had
 judged the tile's GDS, so its ``levels`` check failed and its goals could
 not be judged without the bench's figures:
 
@@ -67,8 +66,8 @@ not be judged without the bench's figures:
     SIGNOFF FAIL vxu (not signed off): 23 passed; failed: levels, goals; ...
 
 With the tile's run done, ``signoff run --only power,levels,slack,placement,routing
---record`` and ``--only ir,power,levels`` gave the block's figures, and
-renewed ``runs/signoff.csv``:
+--record`` and ``--only ir,power,levels`` gave the block's figures, and the
+first renewed ``runs/signoff.csv``:
 
 ::
 
@@ -77,8 +76,24 @@ renewed ``runs/signoff.csv``:
     drop/VDD pass 1.7443 % (at most 2), 11 mV at g_tile[7].u_tile (14.352, 367.04)
     drop/VSS pass 1.9075 % (at most 2), 12 mV at g_tile[6].u_tile (14.374, 320.381)
 
-The power goal of 121.0 mW fails at 122.52 mW and is listed in
-``signoff/pending``. The top's deck was not run on these layouts.
+A last run, ``--only bench,goals,levels,power``, judged the goals with the
+bench's figures:
+
+::
+
+    PASS  bench        16 of 16 items passed, 283 s
+    PASS  power        4 of 4 items passed, 313 s
+    PASS  levels       1 of 1 items passed, 0 s
+    ERROR goals        1 of 3 items passed, 0 s
+          error die_area_um2: this run measured no figure die_area_um2; ...
+          fail power_mw: 122.52 (at most 121) [open: release 1.1 goal of 121.0 mW ...]
+
+The throughput goal passed there, and the outline goal's figure
+(``die_area_um2`` = 70,214, at most 70,214) comes from the first run. The
+power goal of 121.0 mW fails at 122.52 mW and is listed in
+``signoff/pending``. The top's deck, mutants and coverage were not run on
+these layouts; the mutants and coverage depend on the RTL and the testbench
+alone, which are unchanged since release 1.0, and CI runs both.
 
 Own checks
 ==========
@@ -197,7 +212,7 @@ release.
 Not checked
 ===========
 
-The top's deck, mutants, bench and coverage did not run on the release 1.1
+The top's deck, mutants and coverage did not run on the release 1.1
 layouts, and no clean ``make signoff`` was made. The views of both levels
 were built on the same build.
 

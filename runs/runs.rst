@@ -69,4 +69,4 @@ The runs that decided something have a record of their own:
 - ``015-clean-signoff.rst``: release 1.0 from one clean ``make signoff`` of the release commit that passed in one go, and the equivalence proof of the final netlists
 - ``016-power-breakdown.rst``: power and placed cells of release 1.0 by class, unit and kind at both levels, and the classes that a change can recover
 - ``017-power-recovery.rst``: release 1.1's changes at each cause (delay cells for hold, no slack kept in hand, cells not to use, power recovery, the tile's port buffers at its pins), the tries that were not kept (unbuffered top ports, placement without its trial repairs, lane regions, flop sizes), and the power goal that is missed
-- ``018-release-signoff.rst``: sign-off of the release 1.1 layouts on a step-by-step build (the tile in full with the release bars, the top without its deck, mutants, bench and coverage), the own checks, and release 1.1 against 1.0
+- ``018-release-signoff.rst``: sign-off of the release 1.1 layouts on a step-by-step build (the tile in full with the release bars, the top without its deck, mutants and coverage), the own checks, and release 1.1 against 1.0

@@ -27,12 +27,13 @@ buffers stand beside its pins, the top's port buffers are the smallest RVT
 buffer, and the top recovers power after its tree. The layouts of release
 1.1 come from commit 6eca293 and were signed off on a step-by-step build
 (record 018). The tile passes sign-off with the release bars (`SIGNOFF PASS
-vxu_tile`, 28 passed). The top passed every check that ran (25 of them),
-but its deck, mutant, bench and coverage checks were not run on these
-layouts, and its power goal of 121.0 mW is missed (122.5 mW) and stands
-open in `signoff/pending`, so the top cannot pass the release bars. The one
-`make signoff` of a clean checkout that a release needs has not been made
-for release 1.1. The figures below come from record 018.
+vxu_tile`, 28 passed). The top's sign-off ran every check but its deck,
+mutants and coverage, in three runs on the same layout. All of them passed
+but the goals: the throughput and outline goals are met, and the power goal
+of 121.0 mW is missed (122.52 mW) and stands open in `signoff/pending`, so
+the top cannot pass the release bars. The one `make signoff` of a clean
+checkout that a release needs has not been made for release 1.1. The
+figures below come from record 018.
 
 Release 1.0 is commit ea436c5, whose build inputs equal those of c812d34.
 One `make signoff` ran on a clean checkout of ea436c5 with an empty
@@ -96,9 +97,9 @@ are sign-off's at each level and the own flat timing check's across it.
 
 - **Release 1.1 not signed off in full.** The release 1.1 layouts were
   signed off on a step-by-step build (record 018): the tile in full with
-  the release bars, the top without its deck, mutant, bench and coverage
-  checks. The one `make signoff` of a clean checkout that closes a release
-  has not been run for release 1.1.
+  the release bars, the top without its deck, mutant and coverage checks.
+  The one `make signoff` of a clean checkout that closes a release has not
+  been run for release 1.1.
 - **Power goal.** The release's goal of 121.0 mW at full load is missed by
   1.3% (122.5 mW) and stands open in `signoff/pending`, so the top cannot
   pass the release bars. The tile's registers and clock tree draw 58% of
