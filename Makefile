@@ -304,8 +304,7 @@ run-final-top:
 # As for the tile: hold padding on the routed top, in a flow variant of its
 # own, with the ends chosen on sign-off's parasitics of the routed top. The
 # stream inputs' hold reads about 4 ps worse in flat timing than at the top
-# alone, and the ECO's own reroute moved unpadded ends by up to 0.5 ps
-# (record 017), so ends under 7 ps are padded.
+# alone (record 017), so ends under 7 ps are padded.
 TOP_ECO         := $(TOP)/eco
 TOP_ECO_SPEF    := $(TOP_ECO)/spef
 TOP_ECO_MARGIN  ?= 7

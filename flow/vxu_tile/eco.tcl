@@ -36,10 +36,12 @@ puts "Hold ends under $margin ps: [llength $short_pins]"
 # arrival, which can differ from the one that this session picks, and read
 # an AXI4-Lite input of the top 2.4 ps or more worse than this session. The
 # ends that sign-off's report of the routed layout puts under the margin
-# are padded too.
+# are padded too. The report lists its ten worst paths only, so more ends
+# under the margin in sign-off's timing alone would still be missed.
 set report [open $::env(ECO_SPEF_DIR)/hold_FF.rpt]
 set data_pin ""
 set last_pin ""
+set report_paths 0
 while { [gets $report line] >= 0 } {
   if { [regexp {^Startpoint:} $line] } {
     set data_pin ""
@@ -48,6 +50,7 @@ while { [gets $report line] >= 0 } {
   } elseif { [regexp {data arrival time} $line] && $data_pin == "" } {
     set data_pin $last_pin
   } elseif { [regexp {^\s*(-?[0-9.]+)\s+slack} $line -> slack] } {
+    incr report_paths
     set data_end [expr { [llength [get_pins -quiet $data_pin]] == 1 && ![string match */CLK $data_pin] }]
     if { $slack * 1000.0 < $margin && $data_end && $data_pin ni $short_pins } {
       puts [format "Hold end %-60s %6.2f ps in sign-off" $data_pin [expr { $slack * 1000.0 }]]
@@ -56,7 +59,10 @@ while { [gets $report line] >= 0 } {
   }
 }
 close $report
-puts "Hold ends under $margin ps with sign-off's: [llength $short_pins]"
+if { $report_paths == 0 } {
+  error "no path read from sign-off's hold report $::env(ECO_SPEF_DIR)/hold_FF.rpt"
+}
+puts "Hold ends under $margin ps with sign-off's: [llength $short_pins] ($report_paths paths read)"
 
 # ------------------------------------------------------------------------------
 # Edits

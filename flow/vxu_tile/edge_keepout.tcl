@@ -28,11 +28,12 @@
 # end, and the top's line ends on that pin broke the same rule against the
 # via (record 017: 16 markers, one in each tile). From global routing on
 # (global_route.tcl), since blockages set at the floorplan change the
-# placement, M6 is kept free beside its pins and M5 under them to 0.1 um past
-# each pin, so that the tile's wire leaves an M6 pin along its own track. The
-# abstract is not cut further on M6: the top's router then ran wires into
-# the cut and touched the tile's own wires of the pins' nets (285 faults in
-# extraction).
+# placement, M5 is kept free under each M6 pin to 0.1 um past it, so that the
+# tile's wire leaves the pin along its own track, which removed the markers.
+# M6 is kept free beside the pins too; that alone left all 16 markers, and
+# whether the layout needs it was not tried. The abstract is not cut further
+# on M6: the top's router then ran wires into the cut and touched the tile's
+# own wires of the pins' nets (285 faults in extraction).
 #
 # Sourced after the grid is built, so that the straps are kept clear and the
 # grid's own channel repair does not see the blockages.
