@@ -238,7 +238,8 @@ x = 0.060 um), since the pin's buffer now stands 1.7 um away, and the
 top's line end on the pin saw that via. M5 is now also kept free under each
 M6 side pin to 0.1 um past it, so that the wire leaves the pin along M6
 (the same net then drops at x = 0.492 um), and the top's routing check
-passed.
+passed. The M6 keepout beside the pins stays, although it did not remove
+the markers by itself; a layout without it was not built.
 
 Without slack kept in hand, the tile's hold margin of 10 ps left more than
 the release needs, so it is 8 ps. With both changes the tile has 26,842
@@ -254,9 +255,12 @@ that its own session picks, and sign-off from its own, and the two read
 that end at least 2.4 ps apart: a margin of 7 ps still left it at +4.6 ps.
 The ECO now pads every end under 7 ps in its own timing and every end that
 sign-off's report of the routed layout puts under 7 ps (one more end here),
-and the top reads +5.1 ps. The margin of 7 ps also covers the stream
-inputs, whose hold reads about 4 ps worse in flat timing than at the top
-alone.
+and the top reads +5.1 ps. That report lists sign-off's ten worst paths
+only, so the added ends are limited to those; the ECO stops if it reads no
+path from it. The margin of 7 ps is kept for the stream inputs, whose hold
+reads about 4 ps worse in flat timing than at the top alone. The cause, two
+sessions picking different reference registers for the port budgets, is
+not removed: the reference comes from the sign-off command's own helper.
 
 The top's own classes of layout C, from ``make cell-breakdown``, are listed
 below against release 1.0.

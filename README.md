@@ -15,7 +15,7 @@ edge, 17 cycles after its operands arrive. The block is built in ASAP7 at
 ![Routed top](runs/vxu.png)
 
 *The routed top of release 1.1 after its hold ECO, 181.6 x 386.64 um, with
-the eight tiles in mirrored pairs (record 018).*
+the eight tiles in mirrored pairs (record 018, build of 6eca293).*
 
 ## Releases
 
@@ -33,7 +33,10 @@ but the goals: the throughput and outline goals are met, and the power goal
 of 121.0 mW is missed (122.52 mW) and stands open in `signoff/pending`, so
 the top cannot pass the release bars. The one `make signoff` of a clean
 checkout that a release needs has not been made for release 1.1. The
-figures below come from record 018.
+figures below come from record 018, on the build of 6eca293. The later
+commits change documents, comments and `signoff/pending`, and make the hold
+ECO stop when it reads no path from sign-off's hold report; none changes a
+layout.
 
 Release 1.0 is commit ea436c5, whose build inputs equal those of c812d34.
 One `make signoff` ran on a clean checkout of ea436c5 with an empty
@@ -54,7 +57,8 @@ and 017 break the cells and the power down by cause.
 ## Targets and measured results
 
 The targets of the block implementation specification are compared below
-with the measured figures of the release 1.1 layouts (record 018).
+with the measured figures of the release 1.1 layouts (record 018, build of
+commit 6eca293).
 
 | Target | Limit | Tile | Top | Source |
 |---|---|---|---|---|
@@ -79,8 +83,10 @@ with the measured figures of the release 1.1 layouts (record 018).
 | Mutants caught, all and control | 26 of 30, 14 of 20 | 30, 20 | 30, 20 (1.0) | sign-off mutants |
 | Cells (synthesized) | tile 54,000, top 30,000 | 24,618 | 15,088 | synthesis |
 
-The release's own targets are compared with release 1.0 below. The margins
-are sign-off's at each level and the own flat timing check's across it.
+The release's own targets are compared with release 1.0 below (record 015
+at commit ea436c5, and record 018 at commit 6eca293). The margins are
+sign-off's at each level and the own flat timing check's across it. The two
+missed targets are listed in `signoff/pending`.
 
 | Figure | Release 1.1 target | Release 1.0 | Release 1.1 |
 |---|---|---|---|
@@ -108,7 +114,9 @@ are sign-off's at each level and the own flat timing check's across it.
   the release's margin of +20 ps, on the path from `instr_valid` to the
   decoded instruction register, which hold repair padded with delay cells.
   A tile built with a setup margin of 20 ps read +41.3 ps but placed 208
-  more cells, which puts the block over its cell target (record 018).
+  more cells, which puts the block over its cell target (record 018). The
+  miss is listed in `signoff/pending` as a row of the project's own, since
+  sign-off's limit there is 0 ps.
 - **Thin flat hold margin.** Flat hold at FF is +3.4 ps at its worst in
   release 1.1 (release 1.0: +2.47 ps on `stream_e_in[370]` into the west
   column's arriving register, where the top alone read +6.32 ps, because in
@@ -120,8 +128,8 @@ are sign-off's at each level and the own flat timing check's across it.
   registers' mean arrival while the 5% early and late derates part the
   capturing register from that mean by about 40 ps at hold, so every stream
   input needs a hold delay (records 013 and 014). Release 1.1 gives it with
-  delay cells, about 4,300 at the top against 7,908 hold buffers in
-  release 1.0.
+  delay cells: the top's layout C of record 017 has 4,374 hold cells,
+  against 7,908 in release 1.0.
 - **Column target.** The column branches are padded on the flow's
   estimates. In release 1.0 they came out 12 ps ahead of the tiles'
   registers in flat timing; in release 1.1 the port registers' flat mean is
