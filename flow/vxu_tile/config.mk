@@ -104,6 +104,11 @@ export CONSTRAINTS_SDC        = $(SDC_FILE)
 export SETUP_SLACK_MARGIN  = 10
 export HOLD_SLACK_MARGIN   = 8
 
+# Hold repair keeps the release's setup margin of 20 ps at the ends that it
+# pads; the setup repair keeps the flow's 10 ps (HOLD_REPAIR_SETUP_MARGIN,
+# hold_repair.tcl).
+export HOLD_REPAIR_SETUP_MARGIN = 20
+
 # The tile runs no power recovery after the tree (POWER_SLACK_FLOOR, as at
 # the top): below the floor it first sped cells up, and it left more SLVT
 # cells and more leakage than without it (record 017).

@@ -14,11 +14,19 @@ proc hold_delay_cells { } {
 }
 
 # repair_timing_helper -hold, with the delay cells free while it runs and the
-# layout tool's own hold options (HOLD_REPAIR_ARGS)
+# layout tool's own hold options (HOLD_REPAIR_ARGS). Hold repair adds delay
+# only where setup keeps the flow's setup margin; a level that needs more
+# setup slack kept at its hold-padded ends than its setup repair aims at
+# sets HOLD_REPAIR_SETUP_MARGIN (ps), which takes the place of that margin
+# for hold repair alone.
 proc repair_hold_helper { args } {
   set cells [hold_delay_cells]
+  set margin {}
+  if { [info exists ::env(HOLD_REPAIR_SETUP_MARGIN)] && $::env(HOLD_REPAIR_SETUP_MARGIN) ne "" } {
+    set margin [list -setup_margin $::env(HOLD_REPAIR_SETUP_MARGIN)]
+  }
   unset_dont_use $cells
-  set failed [catch { repair_timing_helper -hold {*}[env_var_or_empty HOLD_REPAIR_ARGS] {*}$args } message]
+  set failed [catch { repair_timing_helper -hold {*}[env_var_or_empty HOLD_REPAIR_ARGS] {*}$margin {*}$args } message]
   set_dont_use $cells
   if { $failed } {
     error $message
