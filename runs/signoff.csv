@@ -4,32 +4,32 @@ vxu,bench_latency_cycles,17
 vxu,bench_results_per_cycle,16
 vxu,bench_window_end_ns,2895.62
 vxu,bench_window_start_ns,148.33
-vxu,cell_area_um2,4075.45
+vxu,cell_area_um2,4089.69
 vxu,core_area_um2,70193.7
 vxu,die_area_um2,70213.8
 vxu,excepted_endpoints,0
 vxu,exceptions,2
-vxu,hold_slack_ns,0.007034
+vxu,hold_slack_ns,0.005977
 vxu,period_ns,0.909
 vxu,power_mw,122.248
-vxu,setup_slack_ns,0.048738
+vxu,setup_slack_ns,0.030457
 vxu,synth_cells,15032
 vxu,timed_endpoints,33094
-vxu,wire_length_um,200651
+vxu,wire_length_um,202066
 vxu_tile,bench_cycles,3211
 vxu_tile,bench_latency_cycles,17
 vxu_tile,bench_results_per_cycle,16
 vxu_tile,bench_window_end_ns,2895.62
 vxu_tile,bench_window_start_ns,148.33
-vxu_tile,cell_area_um2,3755.72
+vxu_tile,cell_area_um2,3764.95
 vxu_tile,core_area_um2,6218.78
 vxu_tile,die_area_um2,6220.8
 vxu_tile,excepted_endpoints,0
 vxu_tile,exceptions,2
-vxu_tile,hold_slack_ns,0.006189
+vxu_tile,hold_slack_ns,0.006357
 vxu_tile,period_ns,0.909
-vxu_tile,power_mw,13.2752
-vxu_tile,setup_slack_ns,0.039531
+vxu_tile,power_mw,12.987
+vxu_tile,setup_slack_ns,0.026942
 vxu_tile,synth_cells,24618
 vxu_tile,timed_endpoints,18844
-vxu_tile,wire_length_um,157872
+vxu_tile,wire_length_um,157572

@@ -90,11 +90,16 @@ export SET_RC_TCL
 # only in the channels. The tree builder then works only below the leaves'
 # column branches, the strip and axi_clk, with buffers as in the tile, and
 # post_cts.tcl pads those branches to the tiles' registers.
+# The skew bound is 0: the tree builder then puts no skew on purpose into
+# these trees. On the tile of record 019 a bound of 40 ps let it skew the
+# column branches, and the setup repair after the tree then mended the hold
+# that this skew cost with 6,015 plain buffers (2.1 mW, 4,100 cells more);
+# the branches are padded to the tiles by post_cts.tcl instead.
 export CTS_BUF_LIST         = BUFx16f_ASAP7_75t_L BUFx12_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx4_ASAP7_75t_L
 export CTS_BUF_DISTANCE     = 60
 export CTS_CLUSTER_SIZE     = 32
 export CTS_CLUSTER_DIAMETER = 25
-export CTS_MAX_SKEW         = 40
+export CTS_MAX_SKEW         = 0
 export CTS_MAX_SLEW         = 55
 export CTS_MAX_SINK_SLEW    = 75
 export CLOCK_TREE_TCL       = $(TOP_FLOW_DIR)/clock_tree.tcl

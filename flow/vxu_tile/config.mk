@@ -81,13 +81,20 @@ export SET_RC_TCL
 # the library's own aim of 37.5 ps gave seven levels and 300 ps of insertion
 # against the 220 ps budget. Skew is bounded well inside the 45 ps that port
 # registers may lie from the mean.
+# Clusters of 25 um left 333 leaf buffers with 13 registers each on average,
+# below the 32 that the slew aim allows; at 50 um the tree has 234 leaves and
+# draws 0.16 mW less (record 019). The leaves then take their RVT twins
+# (clock_leaves.tcl, CLOCK_LEAVES_RVT), which draw about 15% less internal
+# power. Both together put the tile's insertion at about 237 ps, over the
+# plan's share of 220 ps; the top's tree takes the difference.
 export CTS_BUF_LIST         = BUFx16f_ASAP7_75t_L BUFx12_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx4_ASAP7_75t_L
 export CTS_BUF_DISTANCE     = 60
 export CTS_CLUSTER_SIZE     = 32
-export CTS_CLUSTER_DIAMETER = 25
+export CTS_CLUSTER_DIAMETER = 50
 export CTS_MAX_SKEW         = 30
 export CTS_MAX_SLEW         = 55
 export CTS_MAX_SINK_SLEW    = 75
+export CLOCK_LEAVES_RVT     = 1
 
 # ------------------------------------------------------------------------------
 # Repair
@@ -108,6 +115,14 @@ export HOLD_SLACK_MARGIN   = 8
 # pads; the setup repair keeps the flow's 10 ps (HOLD_REPAIR_SETUP_MARGIN,
 # hold_repair.tcl).
 export HOLD_REPAIR_SETUP_MARGIN = 20
+
+# Setup repair leaves LVT and SLVT cells on paths that meet with room, and
+# they draw more internal power than RVT cells. After it, every such cell
+# whose worst setup slack stays at or above 30 ps takes its RVT twin
+# (vt_recovery.tcl, VT_RECOVERY_FLOOR, in ps): 4,275 cells, 0.12 mW
+# (record 019). The floor is 10 ps over the release's setup margin, for the
+# wires still to come.
+export VT_RECOVERY_FLOOR = 30
 
 # The tile runs no power recovery after the tree (POWER_SLACK_FLOOR, as at
 # the top): below the floor it first sped cells up, and it left more SLVT

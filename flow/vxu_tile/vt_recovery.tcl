@@ -1,0 +1,64 @@
+# ==============================================================================
+# vt_recovery.tcl : RVT cells on paths with slack, for internal power
+# ==============================================================================
+
+# Setup repair picks each cell's threshold voltage for slack and area, and
+# leaves LVT and SLVT cells on paths that meet with room. Besides leaking
+# more, those cells draw 15 to 30% more internal power at each switching
+# than their RVT twins (the library's tables), which counts at full load.
+# With VT_RECOVERY_FLOOR set (ps), each LVT or SLVT cell outside the clock
+# network takes its RVT twin, the cells with the most slack first, and keeps
+# it only if the worst setup slack through the cell stays at or above the
+# floor at the slow corner. Slower cells can only add hold slack.
+proc worst_output_slack { inst } {
+  set worst 1e30
+  foreach pin [get_pins -quiet -of_objects $inst -filter "direction == output"] {
+    set slack [get_property $pin slack_max]
+    if { $slack ne "" && $slack ne "INF" && $slack < $worst } {
+      set worst $slack
+    }
+  }
+  return $worst
+}
+
+proc recover_vt_floor { } {
+  if { ![info exists ::env(VT_RECOVERY_FLOOR)] || $::env(VT_RECOVERY_FLOOR) eq "" } {
+    return
+  }
+  set floor $::env(VT_RECOVERY_FLOOR)
+  set candidates {}
+  foreach inst [get_cells *] {
+    set master [get_property $inst ref_name]
+    if { ![regexp {^(.*)_ASAP7_75t_(L|SL)$} $master -> base vt] } {
+      continue
+    }
+    if { [string match clkbuf* [get_full_name $inst]] || [string match ICG* $master] } {
+      continue
+    }
+    set rvt [get_lib_cells -quiet */${base}_ASAP7_75t_R]
+    if { [llength $rvt] == 0 } {
+      continue
+    }
+    set slack [worst_output_slack $inst]
+    if { $slack > $floor } {
+      lappend candidates [list $slack $inst $master [lindex $rvt 0]]
+    }
+  }
+  set kept 0
+  set undone 0
+  foreach candidate [lsort -real -decreasing -index 0 $candidates] {
+    lassign $candidate slack inst master rvt
+    if { [worst_output_slack $inst] <= $floor } {
+      continue
+    }
+    replace_cell $inst $rvt
+    if { [worst_output_slack $inst] < $floor } {
+      replace_cell $inst [lindex [get_lib_cells */$master] 0]
+      incr undone
+    } else {
+      incr kept
+    }
+  }
+  puts "Threshold voltage recovery above $floor ps: [llength $candidates] candidates, $kept moved to RVT, $undone taken back"
+  report_worst_slack -max
+}
