@@ -23,6 +23,15 @@ CLEARANCE = 0.08
 # beside it are empty.
 FORWARD = {"M4": 0.3, "M5": 0.3}
 
+# The layers below the pins carry no signal pin, and the top has no reason to
+# route inside the tile on them. The abstract's obstructions there follow the
+# tile's shapes, and the top's router ran M3 wires through their gaps along
+# the tile's side edges (609 pieces, 292 um in the release 1.1 top of commit
+# f413181), one of which broke the deck's corner-to-corner spacing against
+# the tile's own M3 at sign-off (record 019). Each of these layers is
+# obstructed over the whole outline.
+WHOLE = ("M1", "M2", "M3")
+
 path = sys.argv[1]
 text = open(path).read()
 
@@ -71,6 +80,14 @@ def subtract(rect, cut):
     return pieces
 
 
+size = re.search(r"\n  SIZE (\S+) BY (\S+) ;", text)
+if not size:
+    sys.exit("open_pins: no SIZE in %s" % path)
+width, height = float(size.group(1)), float(size.group(2))
+for layer in WHOLE:
+    if layer in windows:
+        sys.exit("open_pins: %s carries signal pins and cannot be obstructed whole" % layer)
+
 start = text.index("\n  OBS\n")
 end = text.index("\n  END\n", start)
 lines = []
@@ -81,8 +98,12 @@ for line in text[start + 1:end].splitlines():
     if found:
         layer = found.group(1)
         lines.append(line)
+        if layer in WHOLE:
+            lines.append("     RECT  0.000 0.000 %.3f %.3f ;" % (width, height))
         continue
     found = re.match(r"\s*RECT\s+(\S+) (\S+) (\S+) (\S+)", line)
+    if found and layer in WHOLE:
+        continue
     if not found or layer not in windows:
         lines.append(line)
         continue
