@@ -118,14 +118,6 @@ export HOLD_SLACK_MARGIN   = 5
 # this floor, in ps at the placement's parasitics.
 export POWER_SLACK_FLOOR   = 40
 
-# On the recovered tiles the top's worst slack after the tree is under that
-# floor, so the power recovery is taken back whole, and the top kept 2.3% of
-# SLVT cells, over release 1.0's 2.1%. As at the tile, each LVT or SLVT cell
-# whose worst setup slack stays at or above 30 ps then takes its RVT twin
-# (vt_recovery.tcl), except the cells that drive the clock network: 1,318
-# cells, SLVT 0.5% (record 019).
-export VT_RECOVERY_FLOOR   = 30
-
 export PRE_GLOBAL_ROUTE_TCL = $(TOP_FLOW_DIR)/global_route.tcl
 export SKIP_REPORT_METRICS = 1
 

@@ -46,7 +46,6 @@ estimate_parasitics -placement
 # buffers give 10 ps each, so hold repair takes the delay cells
 # (hold_repair.tcl).
 source [file join [file dirname [info script]] .. vxu_tile hold_repair.tcl]
-source [file join [file dirname [info script]] .. vxu_tile vt_recovery.tcl]
 
 # ------------------------------------------------------------------------------
 # Repair
@@ -54,7 +53,6 @@ source [file join [file dirname [info script]] .. vxu_tile vt_recovery.tcl]
 repair_design_helper
 repair_timing_helper -setup
 recover_power_floor
-recover_vt_floor
 repair_hold_helper -max_buffer_percent 60
 detailed_placement
 check_placement -verbose

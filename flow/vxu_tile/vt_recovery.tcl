@@ -21,21 +21,6 @@ proc worst_output_slack { inst } {
   return $worst
 }
 
-# A cell that drives a net of the clock network (signal type CLOCK, which the
-# tree builder and the top's own trunk give their nets) keeps its cell.
-proc drives_clock_net { inst } {
-  set db_inst [[ord::get_db_block] findInst [get_full_name $inst]]
-  foreach iterm [$db_inst getITerms] {
-    if { [$iterm isOutputSignal] } {
-      set net [$iterm getNet]
-      if { $net ne "NULL" && [$net getSigType] eq "CLOCK" } {
-        return 1
-      }
-    }
-  }
-  return 0
-}
-
 proc recover_vt_floor { } {
   if { ![info exists ::env(VT_RECOVERY_FLOOR)] || $::env(VT_RECOVERY_FLOOR) eq "" } {
     return
@@ -47,8 +32,7 @@ proc recover_vt_floor { } {
     if { ![regexp {^(.*)_ASAP7_75t_(L|SL)$} $master -> base vt] } {
       continue
     }
-    if { [string match clkbuf* [get_full_name $inst]] || [string match ICG* $master]
-         || [drives_clock_net $inst] } {
+    if { [string match clkbuf* [get_full_name $inst]] || [string match ICG* $master] } {
       continue
     }
     set rvt [get_lib_cells -quiet */${base}_ASAP7_75t_R]
