@@ -186,9 +186,9 @@ their input delays in the project's own sign-off configuration.
 =================
 
 Four further cases were found by reading the plan against the
-Stromatolite-VXU Interface Specification and the floorplan, and a fifth
-(DR-18) by measuring the built tile for release 1.1. Their outcomes are
-listed below.
+Stromatolite-VXU Interface Specification and the floorplan, and two more
+(DR-18 and DR-19) by measuring the built tile for release 1.1. Their
+outcomes are listed below.
 
 .. list-table::
    :header-rows: 1
@@ -257,3 +257,18 @@ listed below.
        of the specification describes the placement that is built.
      - Record 017 and ``runs/vxu_tile_units.png``. ``vxu_tile:slack`` and
        ``vxu_tile:routing`` of the built tile.
+   * - DR-19
+     - The clock budget gives the tile 220 ps of insertion. Release 1.1's
+       power recovery builds the tile's tree with fewer, wider leaf clusters
+       and RVT leaf buffers, which cut the tree's power by 0.25 mW a tile
+       and put the tile's insertion at about 238 ps.
+     - Low
+     - The plan's share for the tile is exceeded by about 18 ps. The top
+       pads its column branches to the tiles' later registers, so the
+       block's insertion rises by about as much and stays inside the
+       block's limit of 600 ps from pin to any register; the port
+       registers' window is unchanged (specification, section 9; record
+       019). The top's tree is built without skew on purpose.
+     - ``vxu_tile:clocks`` for the tile's insertion and skew;
+       ``make own-clock-tree`` for insertion, skew and the port registers in
+       flat timing; ``vxu:slack`` and ``make own-flat-timing``.

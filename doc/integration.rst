@@ -62,8 +62,8 @@ are build products and are not kept in the repository.
        budgets written against a named register near the mean arrival.
 
 The block's model was compared with the top's own timing on every port arc
-at SS and FF (``make own-model-check``, record 018). Every interface agrees
-within 6.9 ps (the hold of ``s_axi_araddr[6]`` at SS), against the check's
+at SS and FF (``make own-model-check``, record 019). Every interface agrees
+within 7.7 ps (the hold of ``s_axi_araddr[4]`` at FF), against the check's
 limit of 10 ps.
 
 3. Abutment and pin order
@@ -256,7 +256,7 @@ pins are driven at 100 MHz.
 
 The insertion from each pin to the block's port registers is listed below
 (sign-off's mean arrival at the port registers, and flat timing at SS for
-the range over all flops, record 018). The port budgets of section 9 count from
+the range over all flops, record 019). The port budgets of section 9 count from
 the mean arrival. The chip's tree should deliver each clock to its pin early
 enough that this mean lines up with the neighbouring slices' port
 registers.
@@ -265,12 +265,12 @@ registers.
 Clock        Corner  Port registers,   All flops (flat)  Port registers from
                      mean arrival                        their mean (flat)
 ===========  ======  ================  ================  ===================
-``clk``      SS      471.9 ps          486 to 535 ps     23.7 ps
-``clk``      TT      356.0 ps
-``clk``      FF      289.9 ps
-``axi_clk``  SS      467.2 ps          482 to 514 ps     18.8 ps
-``axi_clk``  TT      350.5 ps
-``axi_clk``  FF      284.3 ps
+``clk``      SS      508.5 ps          524 to 583 ps     33.9 ps
+``clk``      TT      383.3 ps
+``clk``      FF      311.6 ps
+``axi_clk``  SS      497.5 ps          513 to 550 ps     19.9 ps
+``axi_clk``  TT      372.1 ps
+``axi_clk``  FF      300.9 ps
 ===========  ======  ================  ================  ===================
 
 5. Resets
@@ -338,25 +338,26 @@ full-load power, which is 2.4% at full load. The drops of the two levels
 add, so the top is held to 2.0% from the bump landings to the tile pins and
 each tile to 0.4% from its pins to its rails. The package, the bumps and any
 drop above the bump landings are outside these figures. Sign-off measured
-the figures below at SS on the sustained run (record 018); the maps
+the figures below at SS on the sustained run (record 019); the maps
 are ``runs/drop_vxu_VDD.png``, ``runs/drop_vxu_VSS.png`` and the tile's
 ``runs/drop_vxu_tile_VDD.png`` and ``runs/drop_vxu_tile_VSS.png``.
 
 =======  ================  ================  ==================================
 Level    VDD               VSS               Worst point
 =======  ================  ================  ==================================
-Top      1.744%            1.907%            supply pins of tiles 7 and 6 at
+Top      1.705%            1.864%            supply pins of tiles 7 and 6 at
                                              x = 14.4 um, near the north end
-Tile     0.150%            0.166%            clock buffers at x = 134.8 um
-                                             (VDD) and x = 29.7 um (VSS)
-Summed   2.368%            2.592%            at 1.25 times full load
+Tile     0.168%            0.178%            a logic cell at x = 124.3 um
+                                             (VDD), a clock buffer at
+                                             x = 88.8 um (VSS)
+Summed   2.340%            2.553%            at 1.25 times full load
 =======  ================  ================  ==================================
 
-The block draws 122.5 mW at full load on the sustained run, of which the
-eight tiles take 106.5 mW and the top's own cells 16.1 mW. Idle it draws
-9.40 mW (7.7% of full load, target 15%), and with two tiles busy
-37.5 mW (30.6%, target 40%), all at SS from sign-off's power of the
-final netlists (record 018, ``make own-power-ratios``). Each tile's power
+The block draws 120.2 mW at full load on the sustained run, of which the
+eight tiles take 103.9 mW and the top's own cells 16.3 mW. Idle it draws
+9.30 mW (7.7% of full load, target 15%), and with two tiles busy
+36.9 mW (30.7%, target 40%), all at SS from sign-off's power of the
+final netlists (record 019, ``make own-power-ratios``). Each tile's power
 run counts its outputs' budget load of 4 fF, and the top's run counts the
 real wire on the same nets, so that switching is counted twice in the
 block's figure (record 016).
@@ -434,13 +435,12 @@ The block's sign-off and the project's own checks leave out the items
 below. The chip's own checks must cover them where they matter.
 
 * **DRC coverage.** Sign-off's DRC deck runs on a drawn subset of the die's
-  10 um windows. It ran on 36 of the tile's 64 windows on the release 1.1
-  tile (record 018), and on 149 of the top's 741 windows on release 1.0
-  (record 015); it has not run on the release 1.1 top. The other windows
-  were not checked.
+  10 um windows. It ran on 36 of the tile's 64 windows and on 149 of the
+  top's 741 windows on release 1.1 (record 019). The other windows were not
+  checked.
 * **DRC rules not judged.** Markers in the rules that the kit's stock blocks
-  also break are counted but not judged. The release 1.1 tile has 25,186
-  such markers in 10 rules, and the release 1.0 top had 265,108 in 13.
+  also break are counted but not judged. The release 1.1 tile has 25,207
+  such markers in 10 rules, and the release 1.1 top 258,985 in 13.
 * **LVS.** No LVS with device extraction was run, as the kit has no LVS
   deck. Sign-off's own check compares each cell's layout with the library's,
   traces the metal and vias of the GDS to every pin for opens, shorts and

@@ -535,6 +535,13 @@ Skew                                 60 ps    40.2 ps         100 ps
 Port registers from mean arrival     35 ps    17.0 ps         45 ps
 ===================================  =======  ==============  ===========
 
+The built figures above are those of release 1.0 (record 014). In release
+1.1 (record 019) the tile's tree is built with wider leaf clusters and RVT
+leaf buffers for power, and the tile's own insertion is about 238 ps, over
+the plan's 220 ps (design review DR-19). In flat timing of release 1.1 the
+clock reaches all flops at 524 to 583 ps with a skew of 58.9 ps, and the
+port registers lie within 33.9 ps of their mean.
+
 ``axi_clk`` reaches its registers at 486 to 511 ps, with its port registers
 within 13.2 ps of their mean, which lies 11 ps before that of ``clk``.
 

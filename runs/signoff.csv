@@ -4,18 +4,18 @@ vxu,bench_latency_cycles,17
 vxu,bench_results_per_cycle,16
 vxu,bench_window_end_ns,2895.62
 vxu,bench_window_start_ns,148.33
-vxu,cell_area_um2,4089.69
+vxu,cell_area_um2,4088.45
 vxu,core_area_um2,70193.7
 vxu,die_area_um2,70213.8
 vxu,excepted_endpoints,0
 vxu,exceptions,2
-vxu,hold_slack_ns,0.005977
+vxu,hold_slack_ns,0.010002
 vxu,period_ns,0.909
-vxu,power_mw,122.248
-vxu,setup_slack_ns,0.030457
+vxu,power_mw,120.208
+vxu,setup_slack_ns,0.041434
 vxu,synth_cells,15032
 vxu,timed_endpoints,33094
-vxu,wire_length_um,202066
+vxu,wire_length_um,202111
 vxu_tile,bench_cycles,3211
 vxu_tile,bench_latency_cycles,17
 vxu_tile,bench_results_per_cycle,16
