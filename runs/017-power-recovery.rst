@@ -260,7 +260,7 @@ only, so the added ends are limited to those; the ECO stops if it reads no
 path from it. The margin of 7 ps is kept for the stream inputs, whose hold
 reads about 4 ps worse in flat timing than at the top alone. The cause, two
 sessions picking different reference registers for the port budgets, is
-not removed: the reference comes from the sign-off command's own helper.
+not removed: the reference comes from the sign-off command's own timing script.
 
 The top's own classes of layout C, from ``make cell-breakdown``, are listed
 below against release 1.0.
