@@ -441,10 +441,9 @@ tile's 16-entry table:
    breakpoint of entry 0 is not used.
 3. If ``v`` is a NaN the result is the canonical NaN. Otherwise, if the
    slope of entry ``s`` is a zero of either sign or a subnormal, the result
-   is the entry's
-   intercept, with a subnormal read as a zero and a NaN made canonical, even
-   for an infinite ``x``. Otherwise the result is
-   ``fma(x, slope[s], intercept[s])``.
+   is the entry's intercept, with a subnormal read as a zero of its sign
+   and a NaN made canonical, even for an infinite ``x``. Otherwise the
+   result is ``fma(x, slope[s], intercept[s])``.
 
 Each entry is 64 bits: breakpoint (BF16) in bits 15 to 0, slope (BF16) in
 bits 31 to 16, and intercept (FP32) in bits 63 to 32. The search edge
@@ -477,14 +476,15 @@ low bits and zeros above.
    * - 3
      - E4M3
      - Round to nearest even, with E4M3 subnormals. A magnitude above 448
-       (infinity included) saturates to 448 of its sign. A zero keeps its
-       sign. NaN of either sign gives ``0x7F``
+       (infinity included) saturates to 448 of its sign. A zero, or a
+       value that rounds to zero, keeps its sign. NaN of either sign gives
+       ``0x7F``
    * - 4
      - E5M2
      - Round to nearest even, with E5M2 subnormals. A finite magnitude that
        rounds above 57344 saturates to 57344 of its sign, infinity stays
-       infinity, and a zero keeps its sign. NaN of either sign gives
-       ``0x7E``
+       infinity, and a zero, or a value that rounds to zero, keeps its
+       sign. NaN of either sign gives ``0x7E``
    * - 5
      - INT8
      - Saturated to -128 to 127
@@ -663,8 +663,8 @@ Each tile has one clock gate at the top. The tile's clock runs at edge
 * ``rst_n`` was sampled low at edge ``e-1`` or ``e-2``.
 * A compute instruction dispatched to the tile was sampled at an edge ``n``
   with ``n+2 <= e <= n+14`` (``n+19``).
-* An accepted load for the tile was sampled at an edge ``q`` with
-  ``q+2 <= e <= q+30`` (``q+35``).
+* An accepted load that copies into the tile (12.1) was sampled at an edge
+  ``q`` with ``q+2 <= e <= q+30`` (``q+35``).
 
 A core reset ends every window: when ``rst_n`` is sampled low at edges
 ``r`` to ``r+k-1``, windows of instructions and loads sampled before ``r``
