@@ -30,7 +30,7 @@ module vxu_tb;
   localparam logic [2:0] F_E5M2  = 3'd4;
   localparam logic [2:0] F_INT8  = 3'd5;
 
-  typedef enum int {STREAM_RANDOM, STREAM_HOLD, STREAM_LANES, STREAM_MIX} stream_mode_t;
+  typedef enum int {STREAM_RANDOM, STREAM_HOLD, STREAM_MIX} stream_mode_t;
 
   // --------------------------------------------------------------------------
   // Block ports
@@ -138,7 +138,6 @@ module vxu_tb;
   int           first_result_edge;
   int           latency;
   stream_mode_t stream_mode;
-  logic [15:0]  active_lanes;
   int           watchdog_cycles = 40000;
   event         tick;
 
@@ -504,11 +503,6 @@ module vxu_tb;
           stream_e_in[64 * lane +: 64] = rand64();
           stream_w_in[64 * lane +: 64] = rand64();
         end
-        STREAM_LANES:
-          if (active_lanes[lane]) begin
-            stream_e_in[64 * lane +: 64] = rand64();
-            stream_w_in[64 * lane +: 64] = rand64();
-          end
         STREAM_MIX: begin
           stream_e_in[64 * lane +: 64] = mixed_word();
           stream_w_in[64 * lane +: 64] = mixed_word();
@@ -725,7 +719,7 @@ module vxu_tb;
   // Run: idle after loading
   // --------------------------------------------------------------------------
   task automatic run_idle();
-    stream_mode = STREAM_HOLD;
+    stream_mode = STREAM_RANDOM;
     setup(random_table(5));
     axi_write(ADDR_CTRL, 32'h1);
     cycles(40);
@@ -743,8 +737,10 @@ module vxu_tb;
 
     // Idle counters on either side of the carry into bit 19. The top's run
     // asks for this, and the tile's run and the power runs leave it out,
-    // because it takes half a million cycles.
+    // because it takes half a million cycles. The streams are held for it
+    // to keep the run short.
     if ($test$plusargs("idle_carry")) begin
+      stream_mode = STREAM_HOLD;
       idle_until(32'h0007_ff00);
       for (int t = 0; t < TILES; t++)
         axi_read(ADDR_IDLE + 12'(4 * t));
@@ -759,10 +755,8 @@ module vxu_tb;
   // Run: two tiles busy
   // --------------------------------------------------------------------------
   task automatic run_two_tile();
-    stream_mode  = STREAM_HOLD;
+    stream_mode = STREAM_RANDOM;
     setup(random_table(5));
-    active_lanes = 16'h0c30;
-    stream_mode  = STREAM_LANES;
     $display("FIGURE window_start_ns %0.3f", $realtime / 1000.0);
     for (int i = 0; i < 2000; i++) begin
       instr_valid = 1;
@@ -1622,7 +1616,6 @@ module vxu_tb;
     first_result_edge = NEVER;
     latency           = 0;
     stream_mode       = STREAM_RANDOM;
-    active_lanes      = '0;
     for (int r = 0; r < RING; r++) begin
       forced_edge[r]  = NEVER;
       forced_lanes[r] = '0;
