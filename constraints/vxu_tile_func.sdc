@@ -30,7 +30,7 @@ set_case_analysis 0 [get_ports scan_en]
 # ------------------------------------------------------------------------------
 set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]
 
-set_load 4  [get_ports {e_thru[*] w_thru[*] e_res[*] w_res[*] e_res_we[*] w_res_we[*]}]
+set_load 4  [get_ports {e_thru[*] w_thru[*] e_res[*] w_res[*] e_res_we[*] w_res_we[*] busy}]
 set_load 10 [get_ports {scan_out[*]}]
 
 # ------------------------------------------------------------------------------
@@ -50,6 +50,11 @@ set_output_delay {*}$clk_outside -min 0   [get_ports {e_thru[*] w_thru[*]}]
 # Results and write enables, to the same merge select
 set_output_delay {*}$clk_outside -max 455 [get_ports {e_res[*] w_res[*] e_res_we[*] w_res_we[*]}]
 set_output_delay {*}$clk_outside -min 0   [get_ports {e_res[*] w_res[*] e_res_we[*] w_res_we[*]}]
+
+# Busy, to the tile's clock gate and the status register at the top. The gate
+# is clocked ahead of the tile's registers by the tile's insertion delay.
+set_output_delay {*}$clk_outside -max 545 [get_ports busy]
+set_output_delay {*}$clk_outside -min 0   [get_ports busy]
 
 # Control edge: broadcast, own valid bit, coefficient bus and reset
 set control_inputs [get_ports {instr_valid instr[*] coef_load coef_index[*] coef_data[*] rst_n}]

@@ -96,6 +96,7 @@ module vxu (
   logic [vxu_pkg::TILES-1:0] tile_valid;
   vxu_pkg::tile_instr_t      tile_instr;
   logic [vxu_pkg::TILES-1:0] coef_load;
+  logic [vxu_pkg::TILES-1:0] tile_busy;
   logic [3:0]                coef_index;
   vxu_pkg::coef_t            coef_data;
 
@@ -109,6 +110,7 @@ module vxu (
     .tile_enable       (tile_enable),
     .idle_count_enable (idle_count_enable),
     .master_table      (master_table),
+    .tile_busy         (tile_busy),
     .tile_valid        (tile_valid),
     .tile_instr        (tile_instr),
     .coef_load         (coef_load),
@@ -182,7 +184,8 @@ module vxu (
       .instr       (tile_instr),
       .coef_load   (coef_load[t]),
       .coef_index  (coef_index),
-      .coef_data   (coef_data)
+      .coef_data   (coef_data),
+      .busy        (tile_busy[t])
     );
   end
 

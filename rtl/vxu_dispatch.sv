@@ -12,6 +12,7 @@ module vxu_dispatch (
   input  logic [vxu_pkg::TILES-1:0]                  tile_enable,
   input  logic                                       idle_count_enable,
   input  vxu_pkg::coef_t [vxu_pkg::COEF_ENTRIES-1:0] master_table,
+  input  logic [vxu_pkg::TILES-1:0]                  tile_busy,
   output logic [vxu_pkg::TILES-1:0]                  tile_valid,
   output vxu_pkg::tile_instr_t                       tile_instr,
   output logic [vxu_pkg::TILES-1:0]                  coef_load,
@@ -185,7 +186,12 @@ module vxu_dispatch (
       end
     end
 
-    assign gate_enable[t] = !rst_q || !rst_q2 || tile_valid[t] || (count != '0);
+    // The tile's busy output keeps its clock running until its pipeline has
+    // drained. In operation it lies inside the instruction's window; after
+    // power-up it clears whatever valid bits and write enables the tile's
+    // registers hold, so that no result write enable stays set under a
+    // stopped clock.
+    assign gate_enable[t] = !rst_q || !rst_q2 || tile_valid[t] || (count != '0) || tile_busy[t];
 
     vxu_clock_gate u_idle_gate (
       .clk       (clk),

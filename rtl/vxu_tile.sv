@@ -20,7 +20,8 @@ module vxu_tile (
   input  logic [vxu_pkg::TILE_INSTR_BITS-1:0] instr,
   input  logic                                coef_load,
   input  logic [3:0]                          coef_index,
-  input  logic [63:0]                         coef_data
+  input  logic [63:0]                         coef_data,
+  output logic                                busy
 );
 
   // --------------------------------------------------------------------------
@@ -85,6 +86,8 @@ module vxu_tile (
   // --------------------------------------------------------------------------
   // Lanes
   // --------------------------------------------------------------------------
+  logic [vxu_pkg::LANES_PER_TILE-1:0] lane_busy;
+
   for (genvar j = 0; j < vxu_pkg::LANES_PER_TILE; j++) begin : g_lane
     vxu_lane u_lane (
       .clk       (clk),
@@ -99,9 +102,15 @@ module vxu_tile (
       .e_res_we  (e_res_we[2*j +: 2]),
       .w_res     (w_res[32*j +: 32]),
       .w_res_we  (w_res_we[2*j +: 2]),
-      .busy      ()
+      .busy      (lane_busy[j])
     );
   end
+
+  // The top keeps the tile's clock running while an instruction is in the
+  // decode register or a lane holds a valid bit or a write enable, so that
+  // whatever the registers hold at power-up drains and no write enable is
+  // left set under a stopped clock.
+  assign busy = dec_valid || (lane_busy != '0);
 
   // --------------------------------------------------------------------------
   // Stream feedthroughs and scan

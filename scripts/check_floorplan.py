@@ -493,7 +493,7 @@ def check_stream_rows(results, design, macros, tile_master, tiles):
 # ------------------------------------------------------------------------------
 def check_tile(results, design, macros, settings):
     control = ["clk", "rst_n", "scan_en", "scan_in", "scan_out", "instr_valid", "instr",
-               "coef_load", "coef_index", "coef_data"]
+               "coef_load", "coef_index", "coef_data", "busy"]
     check_utilization(results, design, macros)
     check_pin_groups(results, design, [
         (["e_in", "w_thru", "w_res", "w_res_we"], "west", ("M4", "M6")),

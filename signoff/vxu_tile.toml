@@ -64,6 +64,12 @@ input_ns  = [0.0, 0.545]
 driver    = "BUFx4_ASAP7_75t_R"
 
 [[timing.port]]
+name      = ["busy"]
+modes     = ["func"]
+output_ns = [0.0, 0.545]
+load_ff   = 4
+
+[[timing.port]]
 name      = ["scan_out"]
 modes     = ["func"]
 output_ns = [0.0, 0.545]

@@ -44,8 +44,8 @@ place_edge_column [stream_edge_order w_in e_thru e_res e_res_we] $die_width $fir
 # Control edge
 # ------------------------------------------------------------------------------
 # South edge on M5, clk at the centre, the coefficient bus to its west and the
-# instruction, reset and scan enable to its east. Each chain's scan ports sit
-# at the middle of the quarter of the tile that the chain covers.
+# instruction, reset, scan enable and busy to its east. Each chain's scan
+# ports sit at the middle of the quarter of the tile that the chain covers.
 set pin_pitch 0.576
 set centre    [expr { $die_width / 2 }]
 set quarter   [expr { $die_width / 4 }]
@@ -105,5 +105,5 @@ foreach port [get_ports {instr[*]}] {
   lappend instr_pins [get_name $port]
 }
 lappend east_pins {*}[lsort -dictionary $instr_pins]
-lappend east_pins rst_n scan_en
+lappend east_pins rst_n scan_en busy
 place_control_row $east_pins $centre $pin_pitch $m5_tracks $scan_sites
