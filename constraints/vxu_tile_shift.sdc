@@ -21,9 +21,10 @@ set_timing_derate -late  1.05 -net_delay
 # ------------------------------------------------------------------------------
 # Mode
 # ------------------------------------------------------------------------------
-# Shift holds scan_en high, so every flop takes its scan input and every clock
-# gate is forced open.
-set_case_analysis 1 [get_ports scan_en]
+# scan_en is left free, so that its paths to the scan flops' and clock gates'
+# SE pins are timed against its budget below. Every flop is then timed from
+# both its data and its scan input, which at the tester's period adds no
+# binding setup path, and the hold checks are those of the functional mode.
 
 # ------------------------------------------------------------------------------
 # Drivers and loads
