@@ -7,10 +7,10 @@ CI_CORES ?= 8
 SIGNOFF  ?= signoff
 
 .PHONY: ci-bench-tile ci-bench-top ci-place ci-place-bad ci-equivalence
-.PHONY: ci-early-tile ci-early-top
+.PHONY: ci-early-tile ci-early-top ci-powerup ci-powerup-bad
 
 ci: ci-bench-tile ci-bench-top ci-place ci-place-bad ci-equivalence ci-early-tile ci-early-top
-ci: own-xcheck own-checks-bad ci-grt-gate-bad
+ci: own-xcheck own-checks-bad ci-grt-gate-bad ci-powerup ci-powerup-bad
 
 # ------------------------------------------------------------------------------
 # Testbench, design files, coverage and mutants at both levels
@@ -59,3 +59,22 @@ ci-early-top:
 .PHONY: ci-grt-gate-bad
 ci-grt-gate-bad:
 	! $(call no_overflow_log,tests/cases/grt_gate/overflow_left.txt)
+
+# ------------------------------------------------------------------------------
+# Streams after power-up
+# ------------------------------------------------------------------------------
+# Every departing half from the power-up bound of the Interface Specification
+# (section 3.1) on, from random register states, with and without a core
+# reset, at both ALU counts. Without the tiles' busy term in the gate enable
+# the bench must fail.
+POWERUP_BOUNDS := --bound2 19 --bound1 14
+
+ci-powerup:
+	tools/powerup.sh $(POWERUP_BOUNDS) --out $(CI_DIR)/powerup
+
+ci-powerup-bad:
+	mkdir -p $(CI_DIR)/powerup_bad
+	cp rtl/vxu_dispatch.sv $(CI_DIR)/powerup_bad/vxu_dispatch.sv
+	patch -s $(CI_DIR)/powerup_bad/vxu_dispatch.sv tests/cases/powerup/gate_without_busy.patch
+	! tools/powerup.sh $(POWERUP_BOUNDS) --out $(CI_DIR)/powerup_bad/runs \
+	  --replace rtl/vxu_dispatch.sv=$(CI_DIR)/powerup_bad/vxu_dispatch.sv

@@ -120,7 +120,9 @@ A word sampled on ``stream_e_in`` lane ``L`` at edge ``m`` appears on
 ``stream_e_out`` lane ``L`` at edge ``m+1``, unless a result replaces one of
 its halves. Westward words pass from ``stream_w_in`` to ``stream_w_out`` in
 the same way. Streams are never reset and keep passing through either reset.
-The departing words are unknown until two edges after the first words arrive.
+Counting the first ``clk`` edge after power-up as edge 0, the departing
+words follow these rules from edge 14 (19) on, whatever ``rst_n`` does from
+the first edge, and are unknown before it.
 
 3.2 Results
 -----------
