@@ -65,16 +65,22 @@ ci-grt-gate-bad:
 # ------------------------------------------------------------------------------
 # Every departing half from the power-up bound of the Interface Specification
 # (section 3.1) on, from random register states, with and without a core
-# reset, at both ALU counts. Without the tiles' busy term in the gate enable
-# the bench must fail.
+# reset, at both ALU counts. The bench must fail without the tiles' busy term
+# in the gate enable, and with busy blind to the lanes (sign-off's surviving
+# mutant 93, which its own bench cannot reach from reset).
 POWERUP_BOUNDS := --bound2 19 --bound1 14
+POWERUP_BAD    := $(CI_DIR)/powerup_bad
 
 ci-powerup:
 	tools/powerup.sh $(POWERUP_BOUNDS) --out $(CI_DIR)/powerup
 
 ci-powerup-bad:
-	mkdir -p $(CI_DIR)/powerup_bad
-	cp rtl/vxu_dispatch.sv $(CI_DIR)/powerup_bad/vxu_dispatch.sv
-	patch -s $(CI_DIR)/powerup_bad/vxu_dispatch.sv tests/cases/powerup/gate_without_busy.patch
-	! tools/powerup.sh $(POWERUP_BOUNDS) --out $(CI_DIR)/powerup_bad/runs \
-	  --replace rtl/vxu_dispatch.sv=$(CI_DIR)/powerup_bad/vxu_dispatch.sv
+	mkdir -p $(POWERUP_BAD)
+	cp rtl/vxu_dispatch.sv $(POWERUP_BAD)/vxu_dispatch.sv
+	patch -s $(POWERUP_BAD)/vxu_dispatch.sv tests/cases/powerup/gate_without_busy.patch
+	! tools/powerup.sh $(POWERUP_BOUNDS) --out $(POWERUP_BAD)/gate_runs \
+	  --replace rtl/vxu_dispatch.sv=$(POWERUP_BAD)/vxu_dispatch.sv
+	cp rtl/vxu_tile.sv $(POWERUP_BAD)/vxu_tile.sv
+	patch -s $(POWERUP_BAD)/vxu_tile.sv tests/cases/powerup/busy_without_lanes.patch
+	! tools/powerup.sh $(POWERUP_BOUNDS) --out $(POWERUP_BAD)/busy_runs \
+	  --replace rtl/vxu_tile.sv=$(POWERUP_BAD)/vxu_tile.sv
