@@ -281,7 +281,9 @@ controller must assert and release each one on a rising edge of its own
 clock, because they are registered without a synchronizer. A core reset
 needs at least two ``clk`` edges, and an AXI reset one ``axi_clk`` edge. The
 two resets are independent, and the streams keep passing through either of
-them. The discarded instructions, the first accepting edges and the state
+them. No reset is needed before the streams are used, since the departing
+words are known from the 20th ``clk`` edge after power-up (edge 19) on
+(Interface Specification, section 3.1). The discarded instructions, the first accepting edges and the state
 that each reset clears are given in the Interface Specification, sections
 9.1 and 9.2.
 
@@ -424,9 +426,11 @@ streams and 10 fF elsewhere. The reset budgets are the project's own and
 follow the instruction and AXI ports. The scan ports keep the stream budget,
 because a tile's chain crosses up to 385 um of the top between the tile pin
 and the south edge. ``scan_en`` is held at 0 by case analysis in the
-functional mode. Its budget serves the timing model, which leaves it free
-so that the shift arcs are kept (section 2). In the shift mode every port has 3.0 ns in
-and out of the 10 ns period.
+functional mode, so its functional budget serves only the timing model,
+which leaves it free so that the shift arcs are kept (section 2). In the
+shift mode every port has 3.0 ns in and out of the 10 ns period.
+``scan_en`` is left free there, and its paths to every scan flop and clock
+gate are timed against that budget.
 
 10. What was not checked
 ========================

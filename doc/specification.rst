@@ -204,6 +204,8 @@ control channel. It is enabled when any of the following holds:
 * The core reset was sampled low at one of the two previous edges.
 * The tile's valid bit is set in the dispatch register.
 * The tile's activity counter is not zero.
+* The tile's ``busy`` output is high, because its decode register or a lane
+  holds a valid bit or a result write enable.
 
 On each dispatch or accepted coefficient load to the tile, the counter is
 reloaded with ``max(count - 1, hold)``, and otherwise it counts down to zero.
@@ -222,11 +224,23 @@ Taking the larger value keeps an instruction issued during a load from
 shortening the load's window. The resulting clock windows are given in the
 Interface Specification, section 13.
 
+In operation ``busy`` is high only inside an instruction's window, so it
+adds no edge to it. It serves the registers' state at power-up, which no
+reset has cleared. Without it a tile whose counter has run out would stop
+with a write enable set, and the stream column would merge the tile's stale
+result register into every passing word until the first core reset. With
+it the tile's clock runs until the pipeline has drained, which bounds the
+power-up time after which the departing words are known (Interface
+Specification, section 3.1).
+
 The enable path runs from the dispatch register in the south strip to the
 gate at the leaf, up to about 385 um away. The gate's clock arrives about
 220 ps before the dispatch register's clock (section 9), which leaves the
-path 909 - 220 - 30 = 659 ps less the gate's setup. It is timed with every
-other path at each stage and in sign-off, and is not reported on its own.
+path 909 - 220 - 30 = 659 ps less the gate's setup. The ``busy`` path starts
+at the tile's registers, whose clock arrives about 260 ps after the gate's,
+and crosses the tile's output budget of 400 ps (section 10). Both are timed
+with every other path at each stage and in sign-off, and are not reported
+on their own.
 
 5.2 Stage gates in the tile
 ---------------------------
@@ -244,9 +258,11 @@ the eight tiles are busy. Full load is every lane busy in every cycle with
 all stream words changing.
 
 In idle all tile clocks are stopped, and what remains is the clock trunk,
-the 4,096 stream-column flops and the top's control, all clocked without
-data changing, and leakage. If the switching above the idle floor scales
-with the busy lanes, two-tile power is about 0.25 x full + 0.75 x idle. With
+the 4,096 stream-column flops, the tiles' feedthroughs with their repeaters
+and port buffers, the top's control, and leakage. The streams pass in every
+cycle whatever the block executes, so every stream word changes in every
+cycle of all three runs. If the switching above the idle floor scales with
+the busy lanes, two-tile power is about 0.25 x full + 0.75 x idle. With
 idle at its limit of 15% this gives 36%, and the 40% target holds for any
 idle figure up to 20% (estimate). Both ratios are measured at SS on the
 routed netlist with extracted parasitics, with activity from the workload,
@@ -273,7 +289,9 @@ and the idle counters, and each is at least 512 flops long. Chain 40 holds
 the 1,024 flops of the master table with the rest of the register file. It
 is expected to be the longest chain and to set the shift time (estimate).
 ``scan_en`` forces all clock gates on through the gate's SE pin. It is held
-at 0 by case analysis in the functional mode and at 1 in the shift mode.
+at 0 by case analysis in the functional mode. In the shift mode it is left
+free, so that its paths to every scan flop and clock gate are timed against
+its shift budget, and each flop is timed from both its inputs.
 
 7. Floorplan
 ============
@@ -415,7 +433,8 @@ clocks and resets (4) and scan (83). Each tile side edge carries 128 word bits
 in, 128 feedthrough bits out, 64 result bits and 4 write enables. The
 control edge carries the 26 broadcast instruction bits (30 with two ALUs),
 the valid bit, the 64-bit coefficient bus with its entry index and load
-enable, the clock, the reset and 9 scan pins. The tile side edges are the
+enable, the clock, the reset, 9 scan pins and the ``busy`` output. The tile
+side edges are the
 densest, at one pin per row on each layer.
 
 Pins of one layer on an edge keep a free track between them. The tile keeps
@@ -585,6 +604,11 @@ timing.
      - input 545 ps (60%)
      - 545 ps, clock to output and up to about 385 um of repeated M7
      - 334 ps to the decode or table register
+   * - ``busy``
+     - output 400 ps (44%)
+     - 400 ps, wire to the tile's clock gate, which is clocked about 260 ps
+       ahead of the tile, and setup; wire to the status register
+     - 479 ps, clock to output and the OR of the valid bits
 
 Minimum delays are zero at all tile pins. The slow corner sets these
 shares, and hold is closed at both the slow and the fast corner, because at
@@ -670,12 +694,14 @@ runs are listed below.
      - Every lane busy in every cycle and all stream words changing. Measures
        16 results per cycle and gives the full-load activity.
    * - idle
-     - Clock running, no instruction, stream words held. Gives the idle
-       activity. The idle counters are read past 32,768 idle edges, and at
-       the top (``+idle_carry``) on either side of the carry into bit 19.
+     - Clock running, no instruction, all stream words changing. Gives the
+       idle activity. The idle counters are read past 32,768 idle edges, and
+       at the top (``+idle_carry``) on either side of the carry into bit 19,
+       with the stream words held for that part, which the power runs leave
+       out.
    * - two_tile
-     - Two tiles busy in each cycle, and only their lanes' words changing.
-       Gives the two-tile activity.
+     - Two tiles busy in each cycle and all stream words changing. Gives the
+       two-tile activity.
    * - random
      - Random instructions, masks, formats and operations, both chained
        operands and all operand C sources.
@@ -712,9 +738,14 @@ own scripts cover the rest:
 * A scan shift simulation that shifts a pattern through each of the 41
   chains in the shift mode.
 * A short four-state simulation in which no control output is unknown after
-  reset. The tile gate enables from random and all-ones starting states are
-  covered by sign-off's gate-level simulation, which starts every run from
-  both.
+  reset. Sign-off's gate-level simulation starts every run from random and
+  all-ones states too, but judges the outputs only after reset.
+* A power-up simulation of the RTL from random register states, twelve
+  seeds for each case at both ALU counts, with no instruction and ``rst_n``
+  high throughout, low at the first two or five edges, or pulsed low at
+  edges 40 and 41. Every departing half from the power-up bound of the
+  Interface Specification, section 3.1, on must equal the arriving one
+  (``make ci-powerup``).
 * Flat timing across both levels at all corners and modes.
 * Insertion delay and skew from the block pin to every flop.
 * SLVT share per level, tile utilization and channel widths.
