@@ -8,13 +8,13 @@ vxu,cell_area_um2,4088.45
 vxu,core_area_um2,70193.7
 vxu,die_area_um2,70213.8
 vxu,excepted_endpoints,0
-vxu,exceptions,2
-vxu,hold_slack_ns,0.010002
+vxu,exceptions,1
+vxu,hold_slack_ns,0.00328
 vxu,period_ns,0.909
 vxu,power_mw,120.208
-vxu,setup_slack_ns,0.041434
+vxu,setup_slack_ns,0.047162
 vxu,synth_cells,15032
-vxu,timed_endpoints,33094
+vxu,timed_endpoints,38939
 vxu,wire_length_um,202111
 vxu_tile,bench_cycles,3211
 vxu_tile,bench_latency_cycles,17
@@ -25,11 +25,11 @@ vxu_tile,cell_area_um2,3764.95
 vxu_tile,core_area_um2,6218.78
 vxu_tile,die_area_um2,6220.8
 vxu_tile,excepted_endpoints,0
-vxu_tile,exceptions,2
-vxu_tile,hold_slack_ns,0.006357
+vxu_tile,exceptions,1
+vxu_tile,hold_slack_ns,0.006064
 vxu_tile,period_ns,0.909
 vxu_tile,power_mw,12.987
-vxu_tile,setup_slack_ns,0.026942
+vxu_tile,setup_slack_ns,0.039855
 vxu_tile,synth_cells,24618
-vxu_tile,timed_endpoints,18844
+vxu_tile,timed_endpoints,23383
 vxu_tile,wire_length_um,157572
