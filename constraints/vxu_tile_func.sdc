@@ -52,10 +52,8 @@ set_output_delay {*}$clk_outside -max 455 [get_ports {e_res[*] w_res[*] e_res_we
 set_output_delay {*}$clk_outside -min 0   [get_ports {e_res[*] w_res[*] e_res_we[*] w_res_we[*]}]
 
 # Busy, to the tile's clock gate and the status register at the top. The gate
-# is clocked ahead of the tile's registers by the tile's insertion delay, and
-# synthesis counts its own estimate of the tree against the output too, so
-# the tile keeps the larger share.
-set_output_delay {*}$clk_outside -max 400 [get_ports busy]
+# is clocked ahead of the tile's registers by the tile's insertion delay.
+set_output_delay {*}$clk_outside -max 545 [get_ports busy]
 set_output_delay {*}$clk_outside -min 0   [get_ports busy]
 
 # Control edge: broadcast, own valid bit, coefficient bus and reset

@@ -66,7 +66,7 @@ driver    = "BUFx4_ASAP7_75t_R"
 [[timing.port]]
 name      = ["busy"]
 modes     = ["func"]
-output_ns = [0.0, 0.400]
+output_ns = [0.0, 0.545]
 load_ff   = 4
 
 [[timing.port]]
