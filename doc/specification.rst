@@ -238,7 +238,7 @@ gate at the leaf, up to about 385 um away. The gate's clock arrives about
 220 ps before the dispatch register's clock (section 9), which leaves the
 path 909 - 220 - 30 = 659 ps less the gate's setup. The ``busy`` path starts
 at the tile's registers, whose clock arrives about 260 ps after the gate's,
-and crosses the tile's output budget of 400 ps (section 10). Both are timed
+and crosses the tile's output budget of 545 ps (section 10). Both are timed
 with every other path at each stage and in sign-off, and are not reported
 on their own.
 
@@ -605,10 +605,10 @@ timing.
      - 545 ps, clock to output and up to about 385 um of repeated M7
      - 334 ps to the decode or table register
    * - ``busy``
-     - output 400 ps (44%)
-     - 400 ps, wire to the tile's clock gate, which is clocked about 260 ps
-       ahead of the tile, and setup; wire to the status register
-     - 479 ps, clock to output and the OR of the valid bits
+     - output 545 ps (60%)
+     - 545 ps, wire to the tile's clock gate, which is clocked about 260 ps
+       ahead of the tile's registers, and the gate's setup
+     - 334 ps, clock to output and the OR of the valid bits
 
 Minimum delays are zero at all tile pins. The slow corner sets these
 shares, and hold is closed at both the slow and the fast corner, because at
