@@ -11,6 +11,11 @@ set ::clock_tree_built 1
 read_sdc $::env(CONSTRAINTS_SDC)
 set_propagated_clock [all_clocks]
 
+# As in the repair after the tree, scan_en is freed, so that its paths to the
+# SE pins are padded for hold too: the shift mode times them, which the
+# functional constraints alone would leave out of this session.
+source [file join [file dirname [info script]] scan_timing.tcl]
+
 # The flow's own extraction read hold 30 ps worse than sign-off, so the ends
 # are chosen on sign-off's parasitics of the same layout.
 foreach corner $::env(CORNERS) {
