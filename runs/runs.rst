@@ -43,10 +43,16 @@ Run  Level  Stage reached      WNS         TNS      Hold        Overflow  DRC   
 019  top    ECO, GDS           +48.7       0        +7.0        0         0      4075 (29,015)
 019  tile   ECO, GDS, views    +26.9       0        +6.4        0         0      3765 (26,936)
 019  top    ECO, GDS           +41.4       0        +10.0       0         0      4088 (29,062)
+020  tile   ECO, GDS, views    +39.9       0        +6.1        0         0      3768 (26,960)
+020  top    ECO, GDS           +47.2       0        +3.3        0         0      4106 (29,184)
+020  tile   ECO, GDS, views    +39.9       0        +6.1        0         0      3768 (26,960)
+020  top    ECO, GDS           +47.1       0        +5.6        0         0      4107 (29,190)
 ===  =====  =================  ==========  =======  ==========  ========  =====  ================
 
 The first two rows of run 019 are the step-by-step build of 02c746c, the
-last two the clean run of 0171acb (release 1.1).
+last two the clean run of 0171acb (release 1.1). The first two rows of
+run 020 are the clean runs of ad0fdda and 22e43bf, which gave the same
+figures, the last two the clean run of 85d8254.
 
 The cell count, where given, excludes fill and decap cells, and from run 007
 on also taps; from run 011 on it is sign-off's count of placed cells. The
@@ -78,3 +84,4 @@ The runs that decided something have a record of their own:
 - ``017-power-recovery.rst``: release 1.1's changes at each cause (delay cells for hold, no slack kept in hand, cells not to use, power recovery, the tile's port buffers at its pins), the tries that were not kept (unbuffered top ports, placement without its trial repairs, lane regions, flop sizes), and the power goal that is missed
 - ``018-release-signoff.rst``: sign-off of the release 1.1 layouts on a step-by-step build (the tile in full with the release bars, the top without its deck, mutants and coverage), the own checks, and release 1.1 against 1.0
 - ``019-release-1.1-closing.rst``: the tile's setup margin kept by hold repair, the deck's M3 fault at the tile edges and the abstract that cures it, the fourth power attempt (the tile's clock tree and threshold voltages, the top's tree without skew on purpose), the clean runs of f413181, 0171acb and 314f628, and release 1.1 against 1.0
+- ``020-powerup-streams.rst``: departing stream halves after power-up and the tiles' ``busy`` output, ``scan_en`` timed in the shift mode and padded by the hold ECO, the ``busy`` budget, the clean runs of ad0fdda, 212072d, 22e43bf and 85d8254, and idle and two-tile power with every stream word changing
