@@ -283,9 +283,9 @@ needs at least two ``clk`` edges, and an AXI reset one ``axi_clk`` edge. The
 two resets are independent, and the streams keep passing through either of
 them. No reset is needed before the streams are used, since the departing
 words are known from the 20th ``clk`` edge after power-up (edge 19) on
-(Interface Specification, section 3.1). The discarded instructions, the first accepting edges and the state
-that each reset clears are given in the Interface Specification, sections
-9.1 and 9.2.
+(Interface Specification, section 3.1). The discarded instructions, the
+first accepting edges and the state that each reset clears are given in
+the Interface Specification, sections 9.1 and 9.2.
 
 6. Scan
 =======
@@ -340,29 +340,32 @@ full-load power, which is 2.4% at full load. The drops of the two levels
 add, so the top is held to 2.0% from the bump landings to the tile pins and
 each tile to 0.4% from its pins to its rails. The package, the bumps and any
 drop above the bump landings are outside these figures. Sign-off measured
-the figures below at SS on the sustained run (record 019); the maps
+the figures below at SS on the sustained run (record 020, clean run of
+85d8254); the maps, drawn from release 1.1 (record 019) and not again,
 are ``runs/drop_vxu_VDD.png``, ``runs/drop_vxu_VSS.png`` and the tile's
 ``runs/drop_vxu_tile_VDD.png`` and ``runs/drop_vxu_tile_VSS.png``.
 
 =======  ================  ================  ==================================
 Level    VDD               VSS               Worst point
 =======  ================  ================  ==================================
-Top      1.705%            1.864%            supply pins of tiles 7 and 6 at
-                                             x = 14.4 um, near the north end
-Tile     0.168%            0.178%            a logic cell at x = 124.3 um
-                                             (VDD), a clock buffer at
-                                             x = 88.8 um (VSS)
-Summed   2.340%            2.553%            at 1.25 times full load
+Top      1.735%            1.897%            not located again for these
+                                             layouts
+Tile     0.149%            0.160%            not located again for these
+                                             layouts
+Summed   2.354%            2.570%            at 1.25 times full load
 =======  ================  ================  ==================================
 
-The block draws 120.2 mW at full load on the sustained run, of which the
-eight tiles take 103.9 mW and the top's own cells 16.3 mW. Idle it draws
-9.30 mW (7.7% of full load, target 15%), and with two tiles busy
-36.9 mW (30.7%, target 40%), all at SS from sign-off's power of the
-final netlists (record 019, ``make own-power-ratios``). Each tile's power
-run counts its outputs' budget load of 4 fF, and the top's run counts the
-real wire on the same nets, so that switching is counted twice in the
-block's figure (record 016).
+The block draws 122.3 mW at full load on the sustained run, of which the
+eight tiles take 105.7 mW and the top's own cells 16.6 mW. Every stream
+word changes in every cycle of the three power runs. Idle the block draws
+27.39 mW (22.4% of full load, target 15%, missed), and with two tiles busy
+51.13 mW (41.8%, target 40%, missed), all at SS from sign-off's power of
+the final netlists (record 020, ``make own-power-ratios``). The streams'
+own power (column flops, repeaters, port buffers, hold cells, the clock
+tree and the tiles' feedthroughs) is about 19% of full load whatever the
+block executes. Each tile's power run counts its outputs' budget load of
+4 fF, and the top's run counts the real wire on the same nets, so that
+switching is counted twice in the block's figure (record 016).
 
 9. Timing at the block ports
 ============================
@@ -440,8 +443,8 @@ below. The chip's own checks must cover them where they matter.
 
 * **DRC coverage.** Sign-off's DRC deck runs on a drawn subset of the die's
   10 um windows. It ran on 36 of the tile's 64 windows and on 149 of the
-  top's 741 windows on release 1.1 (record 019). The other windows were not
-  checked.
+  top's 741 windows on release 1.1 (record 019); the counts were not read
+  again for the layouts of 85d8254. The other windows were not checked.
 * **DRC rules not judged.** Markers in the rules that the kit's stock blocks
   also break are counted but not judged. The release 1.1 tile has 25,207
   such markers in 10 rules, and the release 1.1 top 258,985 in 13.
@@ -481,5 +484,9 @@ below. The chip's own checks must cover them where they matter.
   them to the LEF's spacing, not to that rule's.
 * **Fanout.** Neither the Liberty files nor the SDC set a fanout limit, so
   none was checked; slew and capacitance limits were.
+* **Streams after power-up.** The bound of edge 19 after power-up
+  (section 5) was checked by simulation of the RTL from twelve random
+  register states in each of four reset cases at each ALU count, not on
+  the netlists and not by a proof over every start state.
 * **Glitch power.** Sign-off's power figures take their activity from a
   simulation without cell delays, so glitch power is not in them.
