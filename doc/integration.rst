@@ -446,8 +446,9 @@ below. The chip's own checks must cover them where they matter.
   top's 741 windows on release 1.1 (record 019); the counts were not read
   again for the layouts of 85d8254. The other windows were not checked.
 * **DRC rules not judged.** Markers in the rules that the kit's stock blocks
-  also break are counted but not judged. The release 1.1 tile has 25,207
-  such markers in 10 rules, and the release 1.1 top 258,985 in 13.
+  also break are counted but not judged. The tile of 85d8254 has 25,782
+  such markers and its top 261,485 (release 1.1: 25,207 in 10 rules and
+  258,985 in 13; the rule counts were not read again).
 * **LVS.** No LVS with device extraction was run, as the kit has no LVS
   deck. Sign-off's own check compares each cell's layout with the library's,
   traces the metal and vias of the GDS to every pin for opens, shorts and
