@@ -67,10 +67,20 @@ fi
 # Synthesis
 # ------------------------------------------------------------------------------
 sdc=$root/constraints/${level}_func.sdc
+synth_sdc=$root/constraints/${level}_synth.sdc
+[[ -f $synth_sdc ]] || synth_sdc=-
 
 cd "$outdir"
 gatesyn "$root/tools/synth.tcl" "$level" "$outdir" "$sdc" \
-  "$outdir/sources.txt" "$outdir/liberty.txt" "$blackbox" 2>&1 | tee "$outdir/synth.log"
+  "$outdir/sources.txt" "$outdir/liberty.txt" "$blackbox" "$synth_sdc" 2>&1 | tee "$outdir/synth.log"
+
+# gatesyn only warns of an SDC line that it cannot run (SDC-002), and a
+# budget that it skips changes the netlist unseen
+if grep -q "\[SDC-[0-9]*\]" "$outdir/synth.log"; then
+  grep "\[SDC-[0-9]*\]" "$outdir/synth.log" >&2
+  echo "synth.sh: gatesyn did not run every constraint" >&2
+  exit 1
+fi
 
 cp "$sdc" "$outdir/synth.sdc"
 

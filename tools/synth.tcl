@@ -2,7 +2,7 @@
 # synth.tcl : gatesyn script for one level of the block
 # ==============================================================================
 
-lassign $argv top outdir sdc source_list liberty_list blackbox
+lassign $argv top outdir sdc source_list liberty_list blackbox synth_sdc
 
 proc read_lines { path } {
   set channel [open $path r]
@@ -42,6 +42,11 @@ if {$blackbox ne "-"} {
 }
 
 read_sdc -read_dir /opt/signoff $sdc
+
+# Budgets that synthesis alone reads, over those of the level's SDC
+if {$synth_sdc ne "-"} {
+  read_sdc -read_dir /opt/signoff $synth_sdc
+}
 
 # ------------------------------------------------------------------------------
 # Synthesis
