@@ -81,7 +81,7 @@ final-tile: $(TILE)/final.sum
 abstract-tile: $(TILE)/abstract.sum
 
 $(TILE)/synth.sum: FORCE
-	$(call when_changed,$@,$(RTL) designs/vxu_tile.json $(TILE_SDC) $(SYNTH_FILES),run-synth-tile,$(TILE)/synth/synth.v)
+	$(call when_changed,$@,$(RTL) designs/vxu_tile.json $(TILE_SDC) constraints/vxu_tile_synth.sdc $(SYNTH_FILES),run-synth-tile,$(TILE)/synth/synth.v)
 
 $(TILE)/floorplan.sum: FORCE $(if $(filter $(TILE)/synth/synth.v,$(TILE_NETLIST)),$(TILE)/synth.sum)
 	$(call when_changed,$@,$(TILE_NETLIST) $(TILE_SDC) $(TILE_FLOW),run-floorplan-tile,$(TILE_RESULTS)/2_floorplan.odb)
