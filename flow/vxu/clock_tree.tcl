@@ -101,8 +101,9 @@ set branch_nets [list $lower $lower $upper $upper]
 # ------------------------------------------------------------------------------
 # Leaves
 # ------------------------------------------------------------------------------
-# A leaf drives the clock gates of its two tiles, moved beside it, and one
-# buffer at the channel's end in each stream column. The column registers
+# A leaf drives the clock gates of its two tiles, which the floorplan fixed
+# beside it (gate_sites.tcl), and one buffer at the channel's end in each
+# stream column. The column registers
 # hang below those, in trees of their own, padded after the tree is built.
 set ::clock_tree_column_nets {}
 set ::clock_tree_groups   [dict create]
@@ -113,7 +114,6 @@ for { set k 0 } { $k < 4 } { incr k } {
   set leaf [clock_buffer clk_leaf_$k $trunk_master $leaf_x $y [lindex $branch_nets $k]]
   foreach iterm [dict get $leaf_gates $k] {
     move_sink $iterm $leaf
-    [$iterm getInst] setLocation [expr { $leaf_x - round(1.0 * $dbu) }] $y
   }
   foreach side {west east} {
     set x [expr { $side == "west" ? [$die xMin] + round($::column_width / 2 * $dbu)

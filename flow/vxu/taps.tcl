@@ -7,3 +7,6 @@
 lassign $::env(MACRO_PLACE_HALO) halo_x halo_y
 tapcell -distance 25 -tapcell_master $::env(TAP_CELL_NAME) \
   -endcap_master $::env(TAP_CELL_NAME) -halo_width_x $halo_x -halo_width_y $halo_y
+
+# The tiles' clock gates take their sites beside the taps
+source [file join [file dirname [info script]] gate_sites.tcl]
