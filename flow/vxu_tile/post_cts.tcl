@@ -3,6 +3,7 @@
 # ==============================================================================
 
 source [file join [file dirname [info script]] clock_leaves.tcl]
+buffer_clock_port
 rvt_clock_leaves
 
 # The port budgets count from the mean register arrival, which exists only
