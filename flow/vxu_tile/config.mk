@@ -124,6 +124,11 @@ export HOLD_REPAIR_SETUP_MARGIN = 20
 # wires still to come.
 export VT_RECOVERY_FLOOR = 30
 
+# The tile's ECO repeats that recovery on sign-off's parasitics of the routed
+# layout (eco.tcl), down to 25 ps, 5 ps over the release's setup margin: on
+# one tile it moved 4,531 more cells and saved 0.22 mW of 13.29 (record 021).
+export ECO_VT_RECOVERY_FLOOR = 25
+
 # The tile runs no power recovery after the tree (POWER_SLACK_FLOOR, as at
 # the top): below the floor it first sped cells up, and it left more SLVT
 # cells and more leakage than without it (record 017).

@@ -23,6 +23,21 @@ foreach corner $::env(CORNERS) {
 }
 
 # ------------------------------------------------------------------------------
+# Threshold voltage recovery on sign-off's parasitics
+# ------------------------------------------------------------------------------
+# The recovery after the tree keeps 30 ps on the flow's estimates, for the
+# wires still to come. On the routed layout, with sign-off's parasitics,
+# each LVT or SLVT cell takes its RVT twin, or an SLVT cell its LVT twin,
+# where the worst setup slack through it stays at or above
+# ECO_VT_RECOVERY_FLOOR (ps). A twin has the same outline and pins, so the
+# wires stand as they are, and a slower cell only adds hold slack.
+if { [info exists ::env(ECO_VT_RECOVERY_FLOOR)] && $::env(ECO_VT_RECOVERY_FLOOR) ne "" } {
+  source [file join [file dirname [info script]] vt_recovery.tcl]
+  set ::env(VT_RECOVERY_FLOOR) $::env(ECO_VT_RECOVERY_FLOOR)
+  recover_vt_floor
+}
+
+# ------------------------------------------------------------------------------
 # Short ends
 # ------------------------------------------------------------------------------
 # Hold inside a tile reads 4 to 6 ps worse in flat timing at the top than in

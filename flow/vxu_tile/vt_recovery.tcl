@@ -9,7 +9,8 @@
 # With VT_RECOVERY_FLOOR set (ps), each LVT or SLVT cell outside the clock
 # network takes its RVT twin, the cells with the most slack first, and keeps
 # it only if the worst setup slack through the cell stays at or above the
-# floor at the slow corner. Slower cells can only add hold slack.
+# floor at the slow corner; an SLVT cell that misses the floor in RVT tries
+# its LVT twin. Slower cells can only add hold slack.
 proc worst_output_slack { inst } {
   set worst 1e30
   foreach pin [get_pins -quiet -of_objects $inst -filter "direction == output"] {
@@ -45,6 +46,7 @@ proc recover_vt_floor { } {
     }
   }
   set kept 0
+  set to_lvt 0
   set undone 0
   foreach candidate [lsort -real -decreasing -index 0 $candidates] {
     lassign $candidate slack inst master rvt
@@ -52,13 +54,23 @@ proc recover_vt_floor { } {
       continue
     }
     replace_cell $inst $rvt
-    if { [worst_output_slack $inst] < $floor } {
-      replace_cell $inst [lindex [get_lib_cells */$master] 0]
-      incr undone
-    } else {
+    if { [worst_output_slack $inst] >= $floor } {
       incr kept
+      continue
     }
+    # An SLVT cell that is too slow in RVT tries its LVT twin
+    replace_cell $inst [lindex [get_lib_cells */$master] 0]
+    set lvt [get_lib_cells -quiet */[string map {_ASAP7_75t_SL _ASAP7_75t_L} $master]]
+    if { [string match *_ASAP7_75t_SL $master] && [llength $lvt] } {
+      replace_cell $inst [lindex $lvt 0]
+      if { [worst_output_slack $inst] >= $floor } {
+        incr to_lvt
+        continue
+      }
+      replace_cell $inst [lindex [get_lib_cells */$master] 0]
+    }
+    incr undone
   }
-  puts "Threshold voltage recovery above $floor ps: [llength $candidates] candidates, $kept moved to RVT, $undone taken back"
+  puts "Threshold voltage recovery above $floor ps: [llength $candidates] candidates, $kept moved to RVT, $to_lvt SLVT moved to LVT, $undone taken back"
   report_worst_slack -max
 }
