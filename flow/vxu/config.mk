@@ -118,6 +118,15 @@ export HOLD_SLACK_MARGIN   = 5
 # this floor, in ps at the placement's parasitics.
 export POWER_SLACK_FLOOR   = 40
 
+# The top's ECO recovers threshold voltages on sign-off's parasitics as the
+# tile's does (flow/vxu_tile/eco.tcl), cells that drive clock pins left out.
+# Most LVT and SLVT cells of the top are repair buffers on the broadcast
+# buses to the tiles with room to spare: on one layout 8,798 of 8,997 cells
+# moved, the SLVT share fell from 3.5% to 0.5% and the worst slack from
+# +50.9 to +30.0 ps. The floor keeps 10 ps over the release's setup margin,
+# for flat timing across the tiles' edges.
+export ECO_VT_RECOVERY_FLOOR = 30
+
 export PRE_GLOBAL_ROUTE_TCL = $(TOP_FLOW_DIR)/global_route.tcl
 export SKIP_REPORT_METRICS = 1
 

@@ -36,6 +36,16 @@ proc recover_vt_floor { } {
     if { [string match clkbuf* [get_full_name $inst]] || [string match ICG* $master] } {
       continue
     }
+    # The top's own clock trunk and padding buffers drive clock pins too
+    set drives_clock 0
+    foreach pin [get_pins -quiet -of_objects $inst -filter "direction == output"] {
+      if { [sta::is_clock $pin] } {
+        set drives_clock 1
+      }
+    }
+    if { $drives_clock } {
+      continue
+    }
     set rvt [get_lib_cells -quiet */${base}_ASAP7_75t_R]
     if { [llength $rvt] == 0 } {
       continue
