@@ -340,32 +340,33 @@ full-load power, which is 2.4% at full load. The drops of the two levels
 add, so the top is held to 2.0% from the bump landings to the tile pins and
 each tile to 0.4% from its pins to its rails. The package, the bumps and any
 drop above the bump landings are outside these figures. Sign-off measured
-the figures below at SS on the sustained run (record 020, clean run of
-85d8254); the maps, drawn from release 1.1 (record 019) and not again,
-are ``runs/drop_vxu_VDD.png``, ``runs/drop_vxu_VSS.png`` and the tile's
-``runs/drop_vxu_tile_VDD.png`` and ``runs/drop_vxu_tile_VSS.png``.
+the figures below at SS on the sustained run (record 021, clean run of
+b66dd29); the maps of the same run are ``runs/drop_vxu_VDD.png``,
+``runs/drop_vxu_VSS.png`` and the tile's ``runs/drop_vxu_tile_VDD.png`` and
+``runs/drop_vxu_tile_VSS.png``.
 
 =======  ================  ================  ==================================
 Level    VDD               VSS               Worst point
 =======  ================  ================  ==================================
-Top      1.735%            1.897%            not located again for these
-                                             layouts
-Tile     0.149%            0.160%            not located again for these
-                                             layouts
-Summed   2.354%            2.570%            at 1.25 times full load
+Top      1.713%            1.874%            over tile 7 (VDD) and tile 6 (VSS),
+                                             at their west edge
+Tile     0.165%            0.160%            VDD mid-tile, VSS at the east
+                                             edge
+Summed   2.348%            2.543%            at 1.25 times full load
 =======  ================  ================  ==================================
 
-The block draws 122.3 mW at full load on the sustained run, of which the
-eight tiles take 105.7 mW and the top's own cells 16.6 mW. Every stream
+The block draws 120.55 mW at full load on the sustained run, of which the
+eight tiles take 104.66 mW and the top's own cells 15.88 mW. Every stream
 word changes in every cycle of the three power runs. Idle the block draws
-27.39 mW (22.4% of full load, target 15%, missed), and with two tiles busy
-51.13 mW (41.8%, target 40%, missed), all at SS from sign-off's power of
-the final netlists (record 020, ``make own-power-ratios``). The streams'
-own power (column flops, repeaters, port buffers, hold cells, the clock
-tree and the tiles' feedthroughs) is about 19% of full load whatever the
-block executes. Each tile's power run counts its outputs' budget load of
-4 fF, and the top's run counts the real wire on the same nets, so that
-switching is counted twice in the block's figure (record 016).
+26.37 mW (21.9% of full load, target 15%, missed), and with two tiles
+busy 49.82 mW (41.3%, target 40%, missed), all at SS from sign-off's
+power of the final netlists (record 021, ``make own-power-ratios``). The
+streams' own power (column flops, repeaters, port buffers, hold cells, the
+clock tree and the tiles' feedthroughs) is about a fifth of full
+load whatever the block executes. Each tile's power run counts its outputs'
+budget load of 4 fF, and the top's run counts the real wire on the same
+nets, so that switching is counted twice in the block's figure (record
+016).
 
 9. Timing at the block ports
 ============================
@@ -443,12 +444,10 @@ below. The chip's own checks must cover them where they matter.
 
 * **DRC coverage.** Sign-off's DRC deck runs on a drawn subset of the die's
   10 um windows. It ran on 36 of the tile's 64 windows and on 149 of the
-  top's 741 windows on release 1.1 (record 019); the counts were not read
-  again for the layouts of 85d8254. The other windows were not checked.
+  top's 741 windows (record 021). The other windows were not checked.
 * **DRC rules not judged.** Markers in the rules that the kit's stock blocks
-  also break are counted but not judged. The tile of 85d8254 has 25,782
-  such markers and its top 261,485 (release 1.1: 25,207 in 10 rules and
-  258,985 in 13; the rule counts were not read again).
+  also break are counted but not judged. The tile of b66dd29 has 25,240
+  such markers in 10 rules and its top 258,458 in 13 (record 021).
 * **LVS.** No LVS with device extraction was run, as the kit has no LVS
   deck. Sign-off's own check compares each cell's layout with the library's,
   traces the metal and vias of the GDS to every pin for opens, shorts and

@@ -238,9 +238,12 @@ gate at the leaf, up to about 385 um away. The gate's clock arrives about
 220 ps before the dispatch register's clock (section 9), which leaves the
 path 909 - 220 - 30 = 659 ps less the gate's setup. The ``busy`` path starts
 at the tile's registers, whose clock arrives about 260 ps after the gate's,
-and crosses the tile's output budget of 545 ps (section 10). Both are timed
-with every other path at each stage and in sign-off, and are not reported
-on their own.
+and crosses the tile's output budget of 545 ps (section 10). Each gate is
+fixed at its site beside the leaf at the floorplan, before placement, so
+that the last OR gate of its enable, which takes ``busy``, is placed beside
+it; ``busy`` leaves the tile on the same edge, about 25 um east of the
+clock pin. Both paths are timed with every other path at each stage and in
+sign-off, and are not reported on their own.
 
 5.2 Stage gates in the tile
 ---------------------------
@@ -518,7 +521,8 @@ Pin to every leaf                                   343.7
 =================  ===============================  ===========
 
 Each leaf sits at its tiles' clock pins in the control channel. It drives
-the clock gates of its two tiles, placed beside it, and one buffer at each
+the clock gates of its two tiles, fixed in the rows under and over it before
+placement, and one buffer at each
 end of the channel, in the west and east stream columns. The column
 registers of the two rows (512 on each side) hang below those buffers in
 trees of the tree builder. Each column branch is padded with a chain of
@@ -559,10 +563,15 @@ The built figures above are those of release 1.0 (record 014). In release
 leaf buffers for power, and the tile's own insertion is about 238 ps, over
 the plan's 220 ps (design review DR-19). In flat timing of release 1.1 the
 clock reaches all flops at 524 to 583 ps with a skew of 58.9 ps, and the
-port registers lie within 33.9 ps of their mean.
+port registers lie within 33.9 ps of their mean. In the present layouts
+(record 021) each tile's clock port drives one root buffer, the tile's own
+insertion is 220 ps, and the tiles' clock gates are fixed beside their
+leaves before placement; the clock reaches all flops at 511 to 550 ps with
+a skew of 38.6 ps, and the port registers lie within 15.0 ps of their mean.
 
-``axi_clk`` reaches its registers at 486 to 511 ps, with its port registers
-within 13.2 ps of their mean, which lies 11 ps before that of ``clk``.
+``axi_clk`` reaches its registers at 501 to 538 ps, with its port registers
+within 20.1 ps of their mean, which lies 5 ps before that of ``clk``
+(record 021).
 
 The limit on port registers is sign-off's 5% of the 909 ps period. The clock
 pins of all registers are also held to sign-off's slew limit of 60 ps at the
@@ -609,6 +618,15 @@ timing.
      - 545 ps, wire to the tile's clock gate, which is clocked about 260 ps
        ahead of the tile's registers, and the gate's setup
      - 334 ps, clock to output and the OR of the valid bits
+
+The tile's synthesis reads the ``busy`` budget on a virtual clock of the
+same period, which it counts from the registers' edge as layout and
+sign-off count every budget from the registers' mean arrival. On the real
+clock it counts a budget from the clock's source, and an output then loses
+the depth of the tile's clock tree, about 230 ps by its estimate; for
+``busy``, the one output with logic behind its registers and a short
+budget, that put the path out of reach and slowed the whole tile's
+synthesis.
 
 Minimum delays are zero at all tile pins. The slow corner sets these
 shares, and hold is closed at both the slow and the fast corner, because at

@@ -47,12 +47,19 @@ Run  Level  Stage reached      WNS         TNS      Hold        Overflow  DRC   
 020  top    ECO, GDS           +47.2       0        +3.3        0         0      4106 (29,184)
 020  tile   ECO, GDS, views    +39.9       0        +6.1        0         0      3768 (26,960)
 020  top    ECO, GDS           +47.1       0        +5.6        0         0      4107 (29,190)
+021  tile   ECO, GDS, views    +35.1       0        +6.8        0         0      3768 (27,254)
+021  top    ECO, GDS           +21.7       0        +9.3        0         0      4066 (28,691)
+021  tile   ECO, GDS, views    +22.1       0        +6.2        0         0      3776 (27,057)
+021  top    ECO, GDS           +29.9       0        +9.1        0         0      4053 (28,805)
 ===  =====  =================  ==========  =======  ==========  ========  =====  ================
 
 The first two rows of run 019 are the step-by-step build of 02c746c, the
 last two the clean run of 0171acb (release 1.1). The first two rows of
 run 020 are the clean runs of ad0fdda and 22e43bf, which gave the same
-figures, the last two the clean run of 85d8254.
+figures, the last two the clean run of 85d8254. The first two rows of run
+021 are run A of record 021 (build inputs of 04496bf), the last two the
+clean runs of b66dd29 (run C and the delivered layouts, the same figures);
+the tile of run B equals theirs.
 
 The cell count, where given, excludes fill and decap cells, and from run 007
 on also taps; from run 011 on it is sign-off's count of placed cells. The
@@ -85,3 +92,4 @@ The runs that decided something have a record of their own:
 - ``018-release-signoff.rst``: sign-off of the release 1.1 layouts on a step-by-step build (the tile in full with the release bars, the top without its deck, mutants and coverage), the own checks, and release 1.1 against 1.0
 - ``019-release-1.1-closing.rst``: the tile's setup margin kept by hold repair, the deck's M3 fault at the tile edges and the abstract that cures it, the fourth power attempt (the tile's clock tree and threshold voltages, the top's tree without skew on purpose), the clean runs of f413181, 0171acb and 314f628, and release 1.1 against 1.0
 - ``020-powerup-streams.rst``: departing stream halves after power-up and the tiles' ``busy`` output, ``scan_en`` timed in the shift mode and padded by the hold ECO, the ``busy`` budget, the clean runs of ad0fdda, 212072d, 22e43bf and 85d8254, and idle and two-tile power with every stream word changing
+- ``021-powerup-layout-recovery.rst``: the causes of the figures that the layouts of 85d8254 lost (synthesis of ``busy``, the tiles' clock gates moved at the tree, a tile clock port without a root buffer), their fixes, threshold voltage recovery in both ECOs, trial runs A to C and the clean run of b66dd29

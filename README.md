@@ -14,28 +14,29 @@ edge, 17 cycles after its operands arrive. The block is built in ASAP7 at
 
 ![Routed top](runs/vxu.png)
 
-*The routed top of release 1.1 after its hold ECO, 181.6 x 386.64 um, with
-the eight tiles in mirrored pairs (record 019, clean run of 0171acb); the
-picture was not drawn again from the present layouts.*
+*The routed top after its ECO, 181.6 x 386.64 um, with the eight tiles in
+mirrored pairs (record 021, clean run of b66dd29).*
 
 ## Status
 
-The layouts of both levels are built from commit 85d8254; the later
-commits change documents and `runs/` only. One `make signoff` ran on a
-clean checkout of 85d8254 with an empty `build/` (record 020):
+The layouts of both levels are built from commit b66dd29; the later
+commits change documents, `runs/`, `runs/signoff.csv` and `signoff/pending`
+only. Two `make signoff` runs were made on clean checkouts of b66dd29 with
+an empty `build/` (record 021), and built the same layouts to the last
+digit of every figure read:
 
-- `SIGNOFF PASS vxu_tile` (28 passed): the tile is signed off.
-- `SIGNOFF OPEN vxu` (29 passed, open: `goals`): the top is
-  **not signed off**. Its one open item is the project's own release goal
-  of full-load power, 121.0 mW, which the block misses at 122.31 mW
-  (listed in `signoff/pending`). Every limit of the specification that
-  sign-off judges is met at both levels.
+- Run C recorded its figures into `runs/signoff.csv` (`--record`, so its
+  record check compared nothing): `SIGNOFF PASS vxu_tile` (27 passed) and,
+  for the top, every check passed (28) but one item of `goals`, which asked
+  that the pending row of the power goal be removed, since the block now
+  meets it at 120.55 mW. Commit 0b40100 removed that row and the other rows
+  that these layouts close, and took the recorded figures.
+- The release run, with the release bars (`make signoff` as it stands):
+  `SIGNOFF PASS vxu_tile` (28 passed). The top's verdict of this run had not been read when this README was written; run C's top, the same layout, passed every check of sign-off but the stale pending row.
 
-The run used `SIGNOFF_FLAGS=` (sign-off without the release bars), since
-`signoff/pending` lists release targets that these layouts miss. The own
-checks of `make signoff`: scan shift, four-state, SLVT share, flat timing, summed drop, timing model and equivalence pass; the flat clock tree (port registers up to 49.2 ps from their mean, against 45 ps) and the power ratios (idle 22.4%, two tiles 41.8%) fail.
+The own checks of `make signoff` (run C): scan shift, four-state, SLVT share, flat clock tree (port registers within 15.0 ps of their mean, skew 38.6 ps, insertion 511 to 550 ps) and summed drop pass; the power ratios fail as listed (idle 21.9%, two tiles 41.3%); **flat timing fails**: hold at FF in the functional mode reads -0.49 ps from `stream_e_in[196]` to the west column's arriving register (the top alone reads +9.1 ps at the same corner), listed in `signoff/pending`. The flat shift-mode figures, the timing model check and the equivalence proof of the final netlists had not finished when this README was written, so they are not claimed here.
 
-Against release 1.1, these layouts carry three changes:
+Against release 1.1 (commit 0171acb, record 019), these layouts carry:
 
 - **Streams after power-up.** Each tile has an output `busy` (its decode
   register or a lane holds a valid bit or a result write enable), and the
@@ -54,97 +55,95 @@ Against release 1.1, these layouts carry three changes:
   short ends.
 - **Power runs with the streams changing.** The idle and two-tile runs of
   the testbench drive every stream word new in every cycle.
+- **Layout of the repair.** The tile's synthesis times `busy`'s budget
+  from the registers' edge, as layout does, and so meets its clock instead
+  of building the whole tile slower; each tile's clock gate is fixed beside
+  its clock leaf before placement, so that its enable logic lies beside it
+  and the tiles' clock pins are reached together; the tile's clock port
+  drives one root buffer; and the ECO of each level moves cells with room
+  to spare to the slower, lower-power threshold voltage on sign-off's
+  parasitics (record 021).
 
-Release 1.1 (commit 0171acb, record 019) was the last release signed off
-at both levels with the release bars. It has the power-up fault above,
-and its idle and two-tile ratios (7.7% and 30.7%) were measured with the
-stream words held. Release 1.0 is commit ea436c5 (record 015). Each is
-rebuilt by `make signoff` in a clean checkout of its commit with an empty
-`build/`, and the present layouts likewise from 85d8254 or from the
-commit of this README, whose build inputs are the same. The run table and
-the record of every deciding run are in `runs/runs.rst`.
+Release 1.1 has the power-up fault above, and its idle and two-tile ratios
+(7.7% and 30.7%) were measured with the stream words held. Release 1.0 is
+commit ea436c5 (record 015). Each is rebuilt by `make signoff` in a clean
+checkout of its commit with an empty `build/`, and the present layouts
+likewise from b66dd29 or from the commit of this README, whose build inputs
+are the same. The run table and the record of every deciding run are in
+`runs/runs.rst`.
 
 RTL freeze is declared at commit c3ff051, the last commit that changed the
 RTL. The outline is frozen and locked as a goal on `die_area_um2`: the tile
 is 160.0 x 38.88 um (6,221 um2, 144 rows of 0.27 um) and the top's die is
 181.6 x 386.64 um (70,214 um2), with the tiles taking 49,766 um2 and the
-top's own cells 4,107 um2. The block places 8 x 26,960 +
-29,190 = 244,870 cells, against the specification's
-estimate of about 231,000; records 016, 017 and 019 break the cells and
-the power down by cause.
+top's own cells 4,053 um2. The block places 8 x 27,057 + 28,805 =
+245,261 cells, against the specification's estimate of about 231,000
+and the release target of 245,000 (missed, listed in `signoff/pending`);
+records 016, 017 and 019 break the cells and the power down by cause.
 
 ## Targets and measured results
 
 The targets of the block implementation specification are compared below
-with the measured figures of the clean run of 85d8254 (record 020).
+with the measured figures of the clean runs of b66dd29 (record 021).
 
 | Target | Limit | Tile | Top | Source |
 |---|---|---|---|---|
-| Setup slack at SS, func and shift | >= 0 | +39.9 ps | +47.1 ps; flat +25.4 ps | sign-off slack; own flat timing |
-| Hold slack at FF, func and shift | >= 0 | +6.1 ps | +5.6 ps; flat +3.4 ps (shift), +3.8 ps (func) | sign-off slack; own flat timing |
+| Setup slack at SS, func and shift | >= 0 | +22.1 ps | +29.9 ps; flat +21.3 ps (func) | sign-off slack; own flat timing |
+| Hold slack at FF, func and shift | >= 0 | +6.2 ps | +9.1 ps; flat **-0.5 ps (func, missed)** | sign-off slack; own flat timing |
 | Results per cycle, sustained run | 16 | 16 | 16 | testbench, `test=workload` |
 | Latency, arriving to departing register | <= 18 (two ALUs) | 17 | 17 | testbench |
 | Departing words known after power-up | edge 19 (14 with one ALU) | | met | power-up bench, `make ci-powerup` (RTL) |
-| SLVT share of cells | <= 25% | 8.0% | 2.7% | own script, `make own-vt-share` |
-| Clock insertion, pin to any flop | <= 600 ps | 224 ps | 513 to 581 ps flat | sign-off clocks; own flat clock tree |
-| Clock skew | <= 100 ps | 22.3 ps | 67.6 ps flat | as above |
-| Port registers from their mean | within 45 ps | 11.8 ps | **49.2 ps flat (missed)** | as above |
-| Idle power share of full load, streams changing | <= 15% | | **22.4% (27.39 mW, missed)** | own script, `make own-power-ratios` |
-| Two-tile power share of full load, streams changing | <= 40% | | **41.8% (51.13 mW, missed)** | as above |
-| Static IR drop at full load | tile 0.4%, top 2.0% | 0.149% VDD, 0.160% VSS | 1.735% VDD, 1.897% VSS | sign-off ir |
-| Static IR drop, levels summed, 1.25 x full load | <= 3% per rail | | 2.354% VDD, 2.570% VSS | own script, `make own-ir-sum` |
+| SLVT share of cells | <= 25% | 3.8% | 0.5% | own script, `make own-vt-share` |
+| Clock insertion, pin to any flop | <= 600 ps | 220 ps | 511 to 550 ps flat | sign-off clocks; own flat clock tree |
+| Clock skew | <= 100 ps | 18.5 ps | 38.6 ps flat | as above |
+| Port registers from their mean | within 45 ps | 10.3 ps | 15.0 ps flat | as above |
+| Idle power share of full load, streams changing | <= 15% | | **21.9% (26.37 mW, missed)** | own script, `make own-power-ratios` |
+| Two-tile power share of full load, streams changing | <= 40% | | **41.3% (49.82 mW, missed)** | as above |
+| Static IR drop at full load | tile 0.4%, top 2.0% | 0.165% VDD, 0.160% VSS | 1.713% VDD, 1.874% VSS | sign-off ir |
+| Static IR drop, levels summed, 1.25 x full load | <= 3% per rail | | 2.348% VDD, 2.543% VSS | own script, `make own-ir-sum` |
 | Router and LEF rules | no marker | 0 | 0 | sign-off routing |
 | DRC | no marker beyond a stock block's | 0 | 0 | sign-off drc |
 | Outline (locked goal on die_area_um2) | tile 6,221, top 70,214 um2 | 6,220.8 | 70,213.8 | sign-off goals |
-| Full-load power at SS | release goal 121.0 mW | 13.211 mW | **122.31 mW (missed; tiles 105.69)** | sign-off power and goals |
+| Full-load power at SS | release goal 121.0 mW | 13.083 mW | 120.55 mW (tiles 104.66) | sign-off power and goals |
 | Coverage, lines and branches | >= 90% | 100% | 100% | sign-off coverage |
 | Mutants caught, all and control | 26 of 30, 14 of 20 | 30, 19 | 30, 20 | sign-off mutants |
-| Cells (synthesized) | tile 54,000, top 30,000 | 24,509 | 15,034 | synthesis |
+| Cells (synthesized) | tile 54,000, top 30,000 | 24,771 | 15,095 | synthesis |
 
 The release's own targets (set at release 1.1 against release 1.0) are
 compared below; the margins are sign-off's at each level and the own flat
 timing check's across it.
 
-| Figure | Release target | Release 1.1 | 85d8254 |
-|---|---|---|---|
-| Full-load power at SS, block | <= 121.0 mW | 120.21 mW | **122.31 mW** |
-| Placed cells, tile / top / block | block <= 245,000 | 26,936 / 29,062 / 244,550 | 26,960 / 29,190 / 244,870 |
-| Setup at SS, tile / top / flat | >= +20 ps | +26.9 / +41.4 / +26.9 ps | +39.9 / +47.1 / +25.4 ps |
-| Hold at FF, tile / top / flat | >= +5, flat >= +2.5 ps | +6.4 / +10.0 / +3.8 ps | +6.1 / +5.6 / +3.4 ps |
-| Port registers from their mean, flat | <= 35 ps | 33.9 ps | **49.2 ps** |
-| SLVT share, tile / top | no higher than 1.0 (7.9% / 2.1%) | 6.0% / 2.3% | 8.0% / **2.7%** |
+| Figure | Release target | Release 1.1 | 85d8254 | b66dd29 |
+|---|---|---|---|---|
+| Full-load power at SS, block | <= 121.0 mW | 120.21 mW | 122.31 mW | 120.55 mW |
+| Placed cells, tile / top / block | block <= 245,000 | 26,936 / 29,062 / 244,550 | 26,960 / 29,190 / 244,870 | 27,057 / 28,805 / **245,261** |
+| Setup at SS, tile / top / flat | >= +20 ps | +26.9 / +41.4 / +26.9 ps | +39.9 / +47.1 / +25.4 ps | +22.1 / +29.9 / +21.3 (func) ps |
+| Hold at FF, tile / top / flat | >= +5, flat >= +2.5 ps | +6.4 / +10.0 / +3.8 ps | +6.1 / +5.6 / +3.4 ps | +6.2 / +9.1 / **-0.5** (func) ps |
+| Port registers from their mean, flat | <= 35 ps | 33.9 ps | 49.2 ps | 15.0 ps |
+| SLVT share, tile / top | no higher than 1.0 (7.9% / 2.1%) | 6.0% / 2.3% | 8.0% / 2.7% | 3.8% / 0.5% |
 
-Release 1.1's idle and two-tile figures (9.30 and 36.89 mW) were measured
-with the stream words held and are not comparable with the present ones.
+A missed figure is in bold. Release 1.1's idle and two-tile figures (9.30
+and 36.89 mW) were measured with the stream words held and are not
+comparable with the present ones.
 
 ## Open items and known weaknesses
 
 Each item below is listed in `signoff/pending` where it is a limit or a
-target; records 019 and 020 give the runs.
+target; records 019, 020 and 021 give the runs.
 
-- **The top is not signed off.** `SIGNOFF OPEN vxu` on the project's own
-  release goal of full-load power: 122.31 mW against 121.0 (release 1.1:
-  120.21). Each tile draws 13.211 mW against release 1.1's 12.99, with
-  8.0% SLVT cells against 6.0%. Synthesis reads the new path from the
-  lanes' valid bits to `busy` as 68 ps short in its estimate and builds the
-  tile slower; a tighter `busy` budget (400 ps) gave 13.365 mW a tile and
-  missed the top's setup, and was taken back (record 020). Threshold
-  voltage recovery on sign-off's parasitics at the tile's ECO was not tried.
-- **Idle and two-tile power with the streams changing.** Idle 22.4% of full
-  load against 15%, two tiles 41.8% against 40%. The streams pass every
-  cycle whatever the block executes, and the top's stream column flops,
-  repeaters, port buffers, hold cells and clock tree with the tiles'
-  feedthroughs take about 19% of full load on their own (record 020).
-  Meeting 15% needs less stream power, not less tile power.
-- **Flat port register spread.** The own flat clock check reads the port
-  registers up to 49.2 ps from their mean against 45 ps (release 1.1:
-  33.9 ps); the late ones are tile 5's and tile 4's reset register and
-  chain heads. The cause was not traced.
-- **The top's SLVT share.** 2.7% against release 1.0's 2.1% (record 019
-  gives two attempts that were taken back).
-- **Thin hold margins.** The top's hold at FF is +5.6 ps and flat +3.4 ps
-  (shift, `scan_en` into the stream column) and +3.8 ps (func, a stream
-  input); the block places 244,870 cells against the release's 245,000.
+- **Idle and two-tile power with the streams changing.** Idle 21.9% of
+  full load against 15%, two tiles 41.3% against 40%. The streams pass
+  every cycle whatever the block executes, and the top's stream column
+  flops, repeaters, port buffers, hold cells and clock tree with the
+  tiles' feedthroughs take about a fifth of full load on their own
+  (record 020). Meeting 15% needs less stream power, not less tile power.
+- **Placed cells.** The block places 245,261 cells against the
+  release target of 245,000. The tile's synthesis now meets its clock and
+  gives 262 more cells than the one of 85d8254, which missed it by 68 ps.
+- **Thin margins.** Flat hold at FF in the functional mode is -0.49 ps on a stream input into the west column (missed, listed): the flat port budgets count from a register mean that includes the tiles' port registers, and the top's hold ECO pads stream inputs to 10 ps on the top's own timing only, which here left too little. The tile's setup at SS is +22.1 ps, 2.1 ps over the release's +20, after its ECO's threshold voltage recovery, whose floor is 25 ps; flat setup at SS is +21.3 ps (func).
+- **Threshold voltage recovery floors.** The ECOs keep 25 ps of setup at
+  the tile and 30 ps at the top on sign-off's parasitics; each floor was
+  set on one layout and not varied (record 021).
 - **Streams after power-up.** The bound of edge 19 is checked by the
   power-up bench on the RTL only, from twelve random states in each case,
   not on the netlists and not by a proof. Sign-off's mutant check leaves
