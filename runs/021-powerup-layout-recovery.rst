@@ -105,12 +105,21 @@ section 4 gives the top. Its figures were written to ``runs/signoff.csv``.
 b66dd29 with an empty ``build/``. Commit 0b40100, which changes only
 ``runs/signoff.csv`` (the figures of run C, written by sign-off's
 ``--record``) and ``signoff/pending`` (the rows that these layouts close
-taken out), was brought into that checkout by a fast-forward while the
-tile was in sign-off, before the top's sign-off read either file; no build
-input differs between the two commits.
+taken out), was brought into that checkout by a fast-forward as the tile's sign-off
+ended; no build input differs between the two commits.
 
 * ``SIGNOFF PASS vxu_tile`` (28 passed, the record check against the figures of run C included).
-* The top's sign-off had not ended when this record was written. Run C's top, whose DEF is byte for byte the same, passed 28 checks and failed one item of ``goals``: the pending row of the power goal, under which nothing failed any more (120.55 mW against 121.0).
+* ``SIGNOFF FAIL vxu`` (29 passed, the record check against run C's
+  figures included), failed on one item of ``goals``: the pending row of
+  the power goal, under which nothing fails any more (120.55 mW against
+  121.0). The top's sign-off had read ``signoff/pending`` when it started,
+  before the fast-forward, so it judged the list of b66dd29. Run C's top
+  failed on the same item alone. ``signoff run signoff/vxu.toml --only
+  power,goals`` (the release bars refuse ``--only``) on the same build
+  with the list of 0b40100 passed the power goal with no complaint of a
+  pending row, but is no verdict: the other two goal items need figures of
+  the checks it left out. One whole clean run with the present list is still to be
+  made.
 * Own checks: (run C) scan shift, four-state, SLVT share, flat clock tree and summed drop pass (2.348% VDD, 2.543% VSS at 1.25 times full load); the power ratios fail as listed (section 5); flat timing fails on hold at FF in the functional mode, -0.49 ps from ``stream_e_in[196]`` to ``u_west_column.arrive[196]``, where the top alone reads +9.1 ps (listed in ``signoff/pending``). Flat setup at SS is +21.3 ps (func, into tile 7's chain from ``scan_in[30]``), flat hold at SS +22.2 ps and at TT +15.1 ps. The flat shift-mode timing, the timing model check and the equivalence proof of the final netlists had not ended when this record was written and are not claimed.
 
 Both levels' DEFs equal run C's byte for byte, and so do the tile's sign-off

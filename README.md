@@ -32,7 +32,16 @@ digit of every figure read:
   meets it at 120.55 mW. Commit 0b40100 removed that row and the other rows
   that these layouts close, and took the recorded figures.
 - The release run, with the release bars (`make signoff` as it stands):
-  `SIGNOFF PASS vxu_tile` (28 passed). The top's verdict of this run had not been read when this README was written; run C's top, the same layout, passed every check of sign-off but the stale pending row.
+  `SIGNOFF PASS vxu_tile` (28 passed, its record check included) and
+  `SIGNOFF FAIL vxu` (29 passed, the record check included; failed:
+  `goals`, on one item only: the pending row of the power goal, under which
+  nothing fails). That run had read `signoff/pending` of b66dd29 before
+  commit 0b40100 removed the row, so **the top is not yet signed off by
+  one whole run**: its next clean `make signoff` is expected to pass, and
+  `signoff run signoff/vxu.toml --only power,goals` (the release bars
+  refuse `--only`) on the same build with the present list passed the
+  power goal (120.55 mW) with no complaint of a pending row, but is no
+  verdict: the other two goal items need figures of the checks it left out.
 
 The own checks of `make signoff` (run C): scan shift, four-state, SLVT share, flat clock tree (port registers within 15.0 ps of their mean, skew 38.6 ps, insertion 511 to 550 ps) and summed drop pass; the power ratios fail as listed (idle 21.9%, two tiles 41.3%); **flat timing fails**: hold at FF in the functional mode reads -0.49 ps from `stream_e_in[196]` to the west column's arriving register (the top alone reads +9.1 ps at the same corner), listed in `signoff/pending`. The flat shift-mode figures, the timing model check and the equivalence proof of the final netlists had not finished when this README was written, so they are not claimed here.
 
