@@ -79,7 +79,11 @@ after their gates instead of 45: the tree builder had hung two branches of
 the tile's tree straight on its clock port, 12.6 fF of wires across the
 tile, which the gate drove with a slew of 206 ps. The whole top was padded
 to match, the flat insertion reached 636.9 ps (limit 600) and the port
-spread 61.2 ps. The run was stopped after the own checks.
+spread 61.2 ps. The run was stopped after the own checks. Timed with the
+layout tool on sign-off's parasitics of run A's routed tile, a threshold
+voltage recovery down to 25 ps moved 4,531 more cells and, by sign-off's
+power tables and activity, took the tile from 13.290 to 13.072 mW; the
+tile's configuration cites that trial.
 
 **Run B** (eda91b6: root buffer and the tile ECO's recovery). The tree
 builder again hung two branches on the port, which now take the root
@@ -189,3 +193,6 @@ block executes.
 * Run B's top was not signed off; its figures above come from the flow,
   the own flat clock check and a timing of its ECO database.
 * The recovery floors were set on one layout each and not varied.
+* The tile's root buffer is added after the tree builder has run, where it
+  hung several branches on the port; the builder's own root options were
+  not tried.
