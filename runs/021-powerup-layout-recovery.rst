@@ -100,7 +100,10 @@ cells and left 0.5% SLVT and +30.0 ps.
 
 **Run C** (b66dd29: the top ECO's recovery), with ``--record``: the tile
 is that of run B, cell for cell and to the last digit of its figures;
-section 4 gives the top. Its figures were written to ``runs/signoff.csv``.
+section 4 gives the top. On the tile views of run B the top's placement
+and repair left fewer LVT and SLVT cells with room than on run B's: its
+ECO moved 1,529 of 1,771 candidates to RVT and 36 SLVT cells to LVT (the
+top's configuration cites the trial on run B's top, 8,798 of 8,997). Its figures were written to ``runs/signoff.csv``.
 
 4. Clean run
 ============
