@@ -118,17 +118,19 @@ $(VIEWS)/lef/vxu.lef: $(VIEWS_TOP_RESULTS)/6_final.odb flow/views/abstract.tcl s
 # ------------------------------------------------------------------------------
 # One session a corner, with that corner's cells, tile view and parasitics,
 # from the functional constraints without the driving cell, which would be
-# counted into every arc.
+# counted into every arc. The inputs of a gate that share a net are timed
+# one by one, as sign-off times them (tools/timing_views.tcl).
 $(VIEWS_WORK)/vxu_func_model.sdc: constraints/vxu_func.sdc
 	@mkdir -p $(@D)
 	grep -v '^set_driving_cell' $< > $@
 
 $(TOP_LIBS): $(VIEWS)/lib/vxu_%.lib: $(VIEWS_TOP_RESULTS)/6_final.odb $(VIEWS_TILE_FLOW)/vxu_tile_%.lib \
-    $(VIEWS_TOP_SPEF)/%.spef $(VIEWS_WORK)/vxu_func_model.sdc flow/views/model.tcl
+    $(VIEWS_TOP_SPEF)/%.spef $(VIEWS_WORK)/vxu_func_model.sdc flow/views/model.tcl tools/timing_views.tcl
 	@mkdir -p $(@D)
 	$(call views_run,vxu,model.tcl,model_$*) VIEWS_CORNER=$* VIEWS_ODB=$(CURDIR)/$< \
 	  VIEWS_TILE_LIB=$(CURDIR)/$(word 2,$^) VIEWS_SPEF=$(CURDIR)/$(word 3,$^) \
-	  VIEWS_SDC=$(CURDIR)/$(word 4,$^) VIEWS_LIB=$(CURDIR)/$@
+	  VIEWS_SDC=$(CURDIR)/$(word 4,$^) VIEWS_LIB=$(CURDIR)/$@ \
+	  VIEWS_TIMING_TCL=$(CURDIR)/tools/timing_views.tcl
 
 # ------------------------------------------------------------------------------
 # Constraints by mode

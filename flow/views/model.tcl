@@ -16,6 +16,12 @@ foreach lib $::env($libraries) {
 read_liberty $::env(VIEWS_TILE_LIB)
 read_db $::env(VIEWS_ODB)
 
+# The layout tool's own timing settings for the model (VIEWS_TIMING_TCL):
+# the model is timed as sign-off times the layout.
+if { [info exists ::env(VIEWS_TIMING_TCL)] && $::env(VIEWS_TIMING_TCL) ne "" } {
+  source $::env(VIEWS_TIMING_TCL)
+}
+
 # ------------------------------------------------------------------------------
 # Parasitics
 # ------------------------------------------------------------------------------
