@@ -302,15 +302,15 @@ run-final-top:
 # Top ECO
 # ------------------------------------------------------------------------------
 # As for the tile: hold padding on the routed top, in a flow variant of its
-# own, with the ends chosen on sign-off's parasitics of the routed top. The
-# stream inputs' hold reads about 4 ps worse in flat timing than at the top
-# alone (record 017), and the ECO's own timing of the stream inputs reads up
-# to 4 ps better than sign-off's (their port budgets count from different
-# reference registers), so ends under 10 ps are padded: at 7 and 9 ps the top
-# of record 019 read +4.7 and +5.1 ps at FF in sign-off, at 10 ps +6.0 ps.
+# own, with the ends chosen on sign-off's parasitics of the routed top. Ends
+# between registers, which the ECO and sign-off time alike on the same
+# parasitics, are padded under 6 ps as in the tile. Ends that input ports
+# drive take the margins of their clocks (ECO_INPUT_HOLD_MARGINS in
+# flow/vxu/config.mk): their port budgets count from reference registers
+# that differ between the ECO, sign-off and flat timing.
 TOP_ECO         := $(TOP)/eco
 TOP_ECO_SPEF    := $(TOP_ECO)/spef
-TOP_ECO_MARGIN  ?= 10
+TOP_ECO_MARGIN  ?= 6
 
 .PHONY: eco-top eco-top-spef run-eco-top run-eco-top-spef
 eco-top: $(TOP)/eco.sum

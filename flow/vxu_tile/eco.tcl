@@ -42,15 +42,37 @@ if { [info exists ::env(ECO_VT_RECOVERY_FLOOR)] && $::env(ECO_VT_RECOVERY_FLOOR)
 # ------------------------------------------------------------------------------
 # Hold inside a tile reads 4 to 6 ps worse in flat timing at the top than in
 # the tile alone, so every end under the margin at the fast corner is padded.
+# An end whose worst hold path starts at an input port takes the margin of
+# its clock in ECO_INPUT_HOLD_MARGINS (pairs of clock and ps), where a level
+# sets one.
 set margin $::env(ECO_HOLD_MARGIN)
-set short_pins {}
-foreach end [find_timing_paths -path_delay min -corner fast -slack_max $margin \
-               -group_path_count 1000 -endpoint_path_count 1] {
-  set pin [get_full_name [$end pin]]
-  puts [format "Hold end %-60s %6.2f ps" $pin [sta::time_sta_ui [$end slack]]]
-  lappend short_pins $pin
+set input_margins [dict create]
+if { [info exists ::env(ECO_INPUT_HOLD_MARGINS)] && $::env(ECO_INPUT_HOLD_MARGINS) ne "" } {
+  set input_margins [dict create {*}$::env(ECO_INPUT_HOLD_MARGINS)]
 }
-puts "Hold ends under $margin ps: [llength $short_pins]"
+set widest $margin
+dict for {clock clock_margin} $input_margins {
+  set widest [expr { max($widest, $clock_margin) }]
+}
+set short_pins {}
+set short_need [dict create]
+foreach end [find_timing_paths -path_delay min -corner fast -slack_max $widest \
+               -group_path_count 100000 -endpoint_path_count 1] {
+  set pin [get_full_name [$end pin]]
+  set need $margin
+  set clock [get_name [$end target_clk]]
+  if { [[[[$end path] start_path] pin] is_top_level_port] && [dict exists $input_margins $clock] } {
+    set need [dict get $input_margins $clock]
+  }
+  set slack [sta::time_sta_ui [$end slack]]
+  if { $slack >= $need } {
+    continue
+  }
+  puts [format "Hold end %-60s %6.2f ps, needs %s" $pin $slack $need]
+  lappend short_pins $pin
+  dict set short_need $pin $need
+}
+puts "Hold ends under their margin ($margin ps; from inputs: $input_margins): [llength $short_pins]"
 
 # Sign-off counts the port budgets from its own register at the mean clock
 # arrival, which can differ from the one that this session picks, and read
@@ -75,6 +97,7 @@ while { [gets $report line] >= 0 } {
     if { $slack * 1000.0 < $margin && $data_end && $data_pin ni $short_pins } {
       puts [format "Hold end %-60s %6.2f ps in sign-off" $data_pin [expr { $slack * 1000.0 }]]
       lappend short_pins $data_pin
+      dict set short_need $data_pin $margin
     }
   }
 }
@@ -87,9 +110,10 @@ puts "Hold ends under $margin ps with sign-off's: [llength $short_pins] ($report
 # ------------------------------------------------------------------------------
 # Edits
 # ------------------------------------------------------------------------------
-# One buffer in front of each short data pin. In the tile these have been
-# stream input paths with over 200 ps of setup slack at SS, at the top scan
-# paths; the setup check of each padded end is printed below.
+# In the tile each short end takes one buffer in front of its pin: these
+# have been stream input paths with over 200 ps of setup slack at SS. The
+# top lengthens hold delay cells first (ECO_HOLD_LENGTHEN, below). The
+# setup check of each padded end is printed at the end.
 remove_fillers
 # The routed tile has lost its edge keepout with the final stage, and the
 # rerouted nets must keep out of it as before (ECO_KEEPOUT_TCL).
@@ -103,9 +127,111 @@ if { [info exists ::env(ECO_REROUTE_TCL)] && $::env(ECO_REROUTE_TCL) != "" } {
   source $::env(ECO_REROUTE_TCL)
 }
 
+# With ECO_HOLD_LENGTHEN set (ps), a short end first has the hold delay
+# cells on its worst hold path (HB1 to HB3) swapped for the next longer one,
+# as long as the worst setup slack through the cell stays at or above that
+# many ps at the slow corner. A swap costs no cell and no new net; only the
+# ends that this leaves short take a buffer.
+set hold_ladder {HB1xp67_ASAP7_75t_R HB2xp67_ASAP7_75t_R HB3xp67_ASAP7_75t_R HB4xp67_ASAP7_75t_R}
+proc eco_hold_slack { pin } {
+  set ends [find_timing_paths -path_delay min -corner fast -to [get_pins $pin] -group_path_count 1]
+  if { [llength $ends] == 0 } {
+    return {1e30 {}}
+  }
+  set end [lindex $ends 0]
+  return [list [sta::time_sta_ui [$end slack]] [[$end path] pins]]
+}
+proc eco_setup_slack { inst } {
+  set worst 1e30
+  foreach pin [get_pins -quiet -of_objects $inst -filter "direction == output"] {
+    set slack [get_property $pin slack_max]
+    if { $slack ne "" && $slack ne "INF" && $slack < $worst } {
+      set worst $slack
+    }
+  }
+  return $worst
+}
+set padded_pins {}
+set swaps 0
+if { [info exists ::env(ECO_HOLD_LENGTHEN)] && $::env(ECO_HOLD_LENGTHEN) ne "" } {
+  set setup_floor $::env(ECO_HOLD_LENGTHEN)
+  set lengthened 0
+  foreach pin $short_pins {
+    set need [dict get $short_need $pin]
+    set tried {}
+    while { 1 } {
+      lassign [eco_hold_slack $pin] slack path_pins
+      if { $slack >= $need } {
+        incr lengthened
+        break
+      }
+      # The hold delay cell nearest the end that can still be lengthened
+      set swapped 0
+      foreach path_pin $path_pins {
+        if { [$path_pin is_top_level_port] } {
+          continue
+        }
+        set inst [$path_pin instance]
+        set name [get_full_name $inst]
+        set master [get_property $inst ref_name]
+        set step [lsearch $hold_ladder $master]
+        if { $step < 0 || $step == 3 || $name in $tried } {
+          continue
+        }
+        replace_cell $inst [lindex [get_lib_cells */[lindex $hold_ladder [expr { $step + 1 }]]] 0]
+        if { [eco_setup_slack $inst] < $setup_floor } {
+          replace_cell $inst [lindex [get_lib_cells */$master] 0]
+          lappend tried $name
+          continue
+        }
+        puts [format "Hold end %-60s %6.2f ps: %s %s to %s" $pin $slack $name $master [lindex $hold_ladder [expr { $step + 1 }]]]
+        incr swaps
+        set swapped 1
+        break
+      }
+      if { !$swapped } {
+        lappend padded_pins $pin
+        break
+      }
+    }
+  }
+  puts "Hold ends lengthened to their margin: $lengthened of [llength $short_pins], by $swaps swaps; [llength $padded_pins] take a buffer"
+} else {
+  set padded_pins $short_pins
+}
+
+# A short end that lengthening leaves short takes a buffer. With
+# ECO_HOLD_LENGTHEN set, the buffer goes to the input pin of its worst hold
+# path that has the most setup slack through it, which keeps the buffer off
+# a path with little room that shares the end (an enable into the same
+# register); otherwise it goes to the end itself.
+proc eco_buffer_pin { pin } {
+  set best $pin
+  set best_slack [get_property [get_pins $pin] slack_max]
+  if { $best_slack eq "" || $best_slack eq "INF" } {
+    return $pin
+  }
+  lassign [eco_hold_slack $pin] slack path_pins
+  foreach path_pin $path_pins {
+    if { [$path_pin is_top_level_port] || [get_property $path_pin direction] ne "input" } {
+      continue
+    }
+    set setup [get_property $path_pin slack_max]
+    if { $setup ne "" && $setup ne "INF" && $setup > $best_slack } {
+      set best [get_full_name $path_pin]
+      set best_slack $setup
+    }
+  }
+  return $best
+}
 set index 0
-foreach pin $short_pins {
-  insert_buffer -buffer_cell BUFx2_ASAP7_75t_R -load_pins [get_pins $pin] \
+foreach pin $padded_pins {
+  set load $pin
+  if { [info exists ::env(ECO_HOLD_LENGTHEN)] && $::env(ECO_HOLD_LENGTHEN) ne "" } {
+    set load [eco_buffer_pin $pin]
+    puts [format "Hold end %-60s buffered at %s" $pin $load]
+  }
+  insert_buffer -buffer_cell BUFx2_ASAP7_75t_R -load_pins [get_pins $load] \
     -buffer_name eco_hold_$index -net_name eco_hold_net_$index
   incr index
 }
