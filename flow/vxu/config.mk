@@ -129,9 +129,9 @@ export ECO_VT_RECOVERY_FLOOR = 30
 
 # Flat timing counts the port budgets of clk from the mean arrival of all
 # registers, the tiles' included, which comes 9.6 ps before the top's own
-# (record 021), so ends that inputs drive on clk keep 20 ps in the top's
-# ECO, and those on axi_clk 10 ps for sign-off's choice of reference
-# register. Ends between registers, timed alike by the ECO and sign-off on
+# (record 021), so ends that inputs with budgets on clk drive keep 20 ps in
+# the top's ECO (scan_en's into the register file too), and those on
+# axi_clk 10 ps for sign-off's choice of reference register. Ends between registers, timed alike by the ECO and sign-off on
 # the same parasitics, keep 6 ps as in the tile (TOP_ECO_MARGIN). Short ends
 # first have their hold delay cells lengthened, down to a setup slack of
 # 30 ps through each, and take a buffer only where that is not enough. On

@@ -43,8 +43,8 @@ if { [info exists ::env(ECO_VT_RECOVERY_FLOOR)] && $::env(ECO_VT_RECOVERY_FLOOR)
 # Hold inside a tile reads 4 to 6 ps worse in flat timing at the top than in
 # the tile alone, so every end under the margin at the fast corner is padded.
 # An end whose worst hold path starts at an input port takes the margin of
-# its clock in ECO_INPUT_HOLD_MARGINS (pairs of clock and ps), where a level
-# sets one.
+# the clock of that port's budget in ECO_INPUT_HOLD_MARGINS (pairs of clock
+# and ps), where a level sets one.
 set margin $::env(ECO_HOLD_MARGIN)
 set input_margins [dict create]
 if { [info exists ::env(ECO_INPUT_HOLD_MARGINS)] && $::env(ECO_INPUT_HOLD_MARGINS) ne "" } {
@@ -60,7 +60,7 @@ foreach end [find_timing_paths -path_delay min -corner fast -slack_max $widest \
                -group_path_count 100000 -endpoint_path_count 1] {
   set pin [get_full_name [$end pin]]
   set need $margin
-  set clock [get_name [$end target_clk]]
+  set clock [get_name [$end source_clk]]
   if { [[[[$end path] start_path] pin] is_top_level_port] && [dict exists $input_margins $clock] } {
     set need [dict get $input_margins $clock]
   }
@@ -151,60 +151,53 @@ proc eco_setup_slack { inst } {
   }
   return $worst
 }
-set padded_pins {}
-set swaps 0
-if { [info exists ::env(ECO_HOLD_LENGTHEN)] && $::env(ECO_HOLD_LENGTHEN) ne "" } {
-  set setup_floor $::env(ECO_HOLD_LENGTHEN)
-  set lengthened 0
-  foreach pin $short_pins {
-    set need [dict get $short_need $pin]
-    set tried {}
-    while { 1 } {
-      lassign [eco_hold_slack $pin] slack path_pins
-      if { $slack >= $need } {
-        incr lengthened
-        break
+# Lengthens the hold delay cells of one end's worst hold path until the
+# end has its margin; returns 1 if it has.
+proc eco_lengthen_end { pin need setup_floor } {
+  global hold_ladder eco_swaps
+  set tried {}
+  while { 1 } {
+    lassign [eco_hold_slack $pin] slack path_pins
+    if { $slack >= $need } {
+      return 1
+    }
+    # The hold delay cell nearest the end that can still be lengthened
+    set swapped 0
+    foreach path_pin $path_pins {
+      if { [$path_pin is_top_level_port] } {
+        continue
       }
-      # The hold delay cell nearest the end that can still be lengthened
-      set swapped 0
-      foreach path_pin $path_pins {
-        if { [$path_pin is_top_level_port] } {
-          continue
-        }
-        set inst [$path_pin instance]
-        set name [get_full_name $inst]
-        set master [get_property $inst ref_name]
-        set step [lsearch $hold_ladder $master]
-        if { $step < 0 || $step == 3 || $name in $tried } {
-          continue
-        }
-        replace_cell $inst [lindex [get_lib_cells */[lindex $hold_ladder [expr { $step + 1 }]]] 0]
-        if { [eco_setup_slack $inst] < $setup_floor } {
-          replace_cell $inst [lindex [get_lib_cells */$master] 0]
-          lappend tried $name
-          continue
-        }
-        puts [format "Hold end %-60s %6.2f ps: %s %s to %s" $pin $slack $name $master [lindex $hold_ladder [expr { $step + 1 }]]]
-        incr swaps
-        set swapped 1
-        break
+      set inst [$path_pin instance]
+      set name [get_full_name $inst]
+      set master [get_property $inst ref_name]
+      set step [lsearch $hold_ladder $master]
+      if { $step < 0 || $step == 3 || $name in $tried } {
+        continue
       }
-      if { !$swapped } {
-        lappend padded_pins $pin
-        break
+      set longer [lindex $hold_ladder [expr { $step + 1 }]]
+      replace_cell $inst [lindex [get_lib_cells */$longer] 0]
+      if { [eco_setup_slack $inst] < $setup_floor } {
+        replace_cell $inst [lindex [get_lib_cells */$master] 0]
+        lappend tried $name
+        continue
       }
+      puts [format "Hold end %-60s %6.2f ps: %s %s to %s" $pin $slack $name $master $longer]
+      incr eco_swaps
+      set swapped 1
+      break
+    }
+    if { !$swapped } {
+      return 0
     }
   }
-  puts "Hold ends lengthened to their margin: $lengthened of [llength $short_pins], by $swaps swaps; [llength $padded_pins] take a buffer"
-} else {
-  set padded_pins $short_pins
 }
 
 # A short end that lengthening leaves short takes a buffer. With
-# ECO_HOLD_LENGTHEN set, the buffer goes to the input pin of its worst hold
-# path that has the most setup slack through it, which keeps the buffer off
-# a path with little room that shares the end (an enable into the same
-# register); otherwise it goes to the end itself.
+# ECO_HOLD_LENGTHEN set, the buffer is the shortest hold delay cell, which is
+# then lengthened like the others, and it goes to the input pin of the end's
+# worst hold path that has the most setup slack through it, which keeps it
+# off a path with little room that shares the end (an enable into the same
+# register); otherwise it is a BUFx2 in front of the end itself.
 proc eco_buffer_pin { pin } {
   set best $pin
   set best_slack [get_property [get_pins $pin] slack_max]
@@ -224,16 +217,46 @@ proc eco_buffer_pin { pin } {
   }
   return $best
 }
-set index 0
-foreach pin $padded_pins {
-  set load $pin
-  if { [info exists ::env(ECO_HOLD_LENGTHEN)] && $::env(ECO_HOLD_LENGTHEN) ne "" } {
-    set load [eco_buffer_pin $pin]
-    puts [format "Hold end %-60s buffered at %s" $pin $load]
+
+set lengthen [expr { [info exists ::env(ECO_HOLD_LENGTHEN)] && $::env(ECO_HOLD_LENGTHEN) ne "" }]
+set padded_pins {}
+set eco_swaps 0
+if { $lengthen } {
+  set setup_floor $::env(ECO_HOLD_LENGTHEN)
+  set lengthened 0
+  foreach pin $short_pins {
+    if { [eco_lengthen_end $pin [dict get $short_need $pin] $setup_floor] } {
+      incr lengthened
+    } else {
+      lappend padded_pins $pin
+    }
   }
-  insert_buffer -buffer_cell BUFx2_ASAP7_75t_R -load_pins [get_pins $load] \
-    -buffer_name eco_hold_$index -net_name eco_hold_net_$index
+  puts "Hold ends lengthened to their margin: $lengthened of [llength $short_pins], by $eco_swaps swaps; [llength $padded_pins] take a buffer"
+} else {
+  set padded_pins $short_pins
+}
+
+set index 0
+set still_short 0
+foreach pin $padded_pins {
+  if { $lengthen } {
+    set load [eco_buffer_pin $pin]
+    unset_dont_use [get_lib_cells [lindex $hold_ladder 0]]
+    insert_buffer -buffer_cell [lindex $hold_ladder 0] -load_pins [get_pins $load] \
+      -buffer_name eco_hold_$index -net_name eco_hold_net_$index
+    set_dont_use [get_lib_cells [lindex $hold_ladder 0]]
+    if { ![eco_lengthen_end $pin [dict get $short_need $pin] $setup_floor] } {
+      incr still_short
+    }
+    puts [format "Hold end %-60s buffered at %s, %6.2f ps" $pin $load [lindex [eco_hold_slack $pin] 0]]
+  } else {
+    insert_buffer -buffer_cell BUFx2_ASAP7_75t_R -load_pins [get_pins $pin] \
+      -buffer_name eco_hold_$index -net_name eco_hold_net_$index
+  }
   incr index
+}
+if { $lengthen } {
+  puts "Hold ends buffered: [llength $padded_pins], $still_short of them still under their margin; $eco_swaps swaps in all"
 }
 
 detailed_placement
