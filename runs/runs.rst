@@ -51,6 +51,8 @@ Run  Level  Stage reached      WNS         TNS      Hold        Overflow  DRC   
 021  top    ECO, GDS           +21.7       0        +9.3        0         0      4066 (28,691)
 021  tile   ECO, GDS, views    +22.1       0        +6.2        0         0      3776 (27,057)
 021  top    ECO, GDS           +29.9       0        +9.1        0         0      4053 (28,805)
+022  tile   ECO, GDS, views    +22.1       0        +6.2        0         0      3776 (27,057)
+022  top    ECO, GDS           +29.8       0        +6.1        0         0      4046 (28,515)
 ===  =====  =================  ==========  =======  ==========  ========  =====  ================
 
 The first two rows of run 019 are the step-by-step build of 02c746c, the
@@ -59,7 +61,9 @@ run 020 are the clean runs of ad0fdda and 22e43bf, which gave the same
 figures, the last two the clean run of 85d8254. The first two rows of run
 021 are run A of record 021 (build inputs of 04496bf), the last two the
 clean runs of b66dd29 (run C and the delivered layouts, the same figures);
-the tile of run B equals theirs.
+the tile of run B equals theirs. The rows of run 022 are the clean run
+of 0ffecf7, whose tile and routed top are those of run 021 and whose top
+ECO differs (record 022).
 
 The cell count, where given, excludes fill and decap cells, and from run 007
 on also taps; from run 011 on it is sign-off's count of placed cells. The
@@ -93,3 +97,4 @@ The runs that decided something have a record of their own:
 - ``019-release-1.1-closing.rst``: the tile's setup margin kept by hold repair, the deck's M3 fault at the tile edges and the abstract that cures it, the fourth power attempt (the tile's clock tree and threshold voltages, the top's tree without skew on purpose), the clean runs of f413181, 0171acb and 314f628, and release 1.1 against 1.0
 - ``020-powerup-streams.rst``: departing stream halves after power-up and the tiles' ``busy`` output, ``scan_en`` timed in the shift mode and padded by the hold ECO, the ``busy`` budget, the clean runs of ad0fdda, 212072d, 22e43bf and 85d8254, and idle and two-tile power with every stream word changing
 - ``021-powerup-layout-recovery.rst``: the causes of the figures that the layouts of 85d8254 lost (synthesis of ``busy``, the tiles' clock gates moved at the tree, a tile clock port without a root buffer), their fixes, threshold voltage recovery in both ECOs, trial runs A to C and the clean run of b66dd29
+- ``022-top-eco-hold-model-timing.rst``: flat hold on the stream inputs and the reference register mean, the model check's joint inputs, the top's hold ECO by class of end with lengthened delay cells, four trials of that ECO and the clean run of 0ffecf7
