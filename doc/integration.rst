@@ -62,9 +62,11 @@ are build products and are not kept in the repository.
        budgets written against a named register near the mean arrival.
 
 The block's model was compared with the top's own timing on every port arc
-at SS and FF (``make own-model-check``, record 019). Every interface agrees
-within 7.7 ps (the hold of ``s_axi_araddr[4]`` at FF), against the check's
-limit of 10 ps.
+at SS and FF (``make own-model-check``, record 022). Every interface agrees
+within 1.3 ps (the latest ``scan_out[12]`` at SS), against the check's limit of 10 ps. The model is timed as
+sign-off times the layout, with the inputs of a gate that share a net taken
+one by one; the tile's views, which the model includes, are not (section
+10).
 
 3. Abutment and pin order
 =========================
@@ -340,27 +342,27 @@ full-load power, which is 2.4% at full load. The drops of the two levels
 add, so the top is held to 2.0% from the bump landings to the tile pins and
 each tile to 0.4% from its pins to its rails. The package, the bumps and any
 drop above the bump landings are outside these figures. Sign-off measured
-the figures below at SS on the sustained run (record 021, clean run of
-b66dd29); the maps of the same run are ``runs/drop_vxu_VDD.png``,
+the figures below at SS on the sustained run (record 022, clean run of
+0ffecf7); the maps of the same run are ``runs/drop_vxu_VDD.png``,
 ``runs/drop_vxu_VSS.png`` and the tile's ``runs/drop_vxu_tile_VDD.png`` and
 ``runs/drop_vxu_tile_VSS.png``.
 
 =======  ================  ================  ==================================
 Level    VDD               VSS               Worst point
 =======  ================  ================  ==================================
-Top      1.713%            1.874%            over tile 7 (VDD) and tile 6 (VSS),
+Top      1.714%            1.874%            over tile 7 (VDD) and tile 6 (VSS),
                                              at their west edge
 Tile     0.165%            0.160%            VDD mid-tile, VSS at the east
                                              edge
-Summed   2.348%            2.543%            at 1.25 times full load
+Summed   2.349%            2.543%            at 1.25 times full load
 =======  ================  ================  ==================================
 
-The block draws 120.55 mW at full load on the sustained run, of which the
-eight tiles take 104.66 mW and the top's own cells 15.88 mW. Every stream
+The block draws 120.50 mW at full load on the sustained run, of which the
+eight tiles take 104.66 mW and the top's own cells 15.84 mW. Every stream
 word changes in every cycle of the three power runs. Idle the block draws
-26.37 mW (21.9% of full load, target 15%, missed), and with two tiles
-busy 49.82 mW (41.3%, target 40%, missed), all at SS from sign-off's
-power of the final netlists (record 021, ``make own-power-ratios``). The
+26.32 mW (21.8% of full load, target 15%, missed), and with two tiles
+busy 49.78 mW (41.3%, target 40%, missed), all at SS from sign-off's
+power of the final netlists (record 022, ``make own-power-ratios``). The
 streams' own power (column flops, repeaters, port buffers, hold cells, the
 clock tree and the tiles' feedthroughs) is about a fifth of full
 load whatever the block executes. Each tile's power run counts its outputs'
@@ -444,10 +446,10 @@ below. The chip's own checks must cover them where they matter.
 
 * **DRC coverage.** Sign-off's DRC deck runs on a drawn subset of the die's
   10 um windows. It ran on 36 of the tile's 64 windows and on 149 of the
-  top's 741 windows (record 021). The other windows were not checked.
+  top's 741 windows (record 022). The other windows were not checked.
 * **DRC rules not judged.** Markers in the rules that the kit's stock blocks
-  also break are counted but not judged. The tile of b66dd29 has 25,240
-  such markers in 10 rules and its top 258,458 in 13 (record 021).
+  also break are counted but not judged. The tile of 0ffecf7 has 25,240
+  such markers in 10 rules and its top 258,464 in 13 (record 022).
 * **LVS.** No LVS with device extraction was run, as the kit has no LVS
   deck. Sign-off's own check compares each cell's layout with the library's,
   traces the metal and vias of the GDS to every pin for opens, shorts and
@@ -465,6 +467,13 @@ below. The chip's own checks must cover them where they matter.
 * **Parasitic corners.** Each level is extracted with one set of RC rules,
   so its SPEF is the same at SS, TT and FF and the corners differ in cell
   delay only.
+* **Tile timing views.** The tile's Liberty views, which the top's layout
+  and the block's model read, are written with the layout tool's own
+  timing of the inputs of a gate that share a net (as switching
+  together). Written as sign-off times them, their arcs move by up to
+  6 ps at small slews (the hold of ``instr_valid`` at SS) and up to 34 ps
+  at the largest slews of their tables (record 022). Sign-off times the
+  block flat and is not affected.
 * **Timing model at TT.** The block's Liberty model was compared with the
   top's own timing at SS and FF only (section 2).
 * **Manufacturing test.** The chains are shifted in a simulation of the

@@ -564,14 +564,15 @@ leaf buffers for power, and the tile's own insertion is about 238 ps, over
 the plan's 220 ps (design review DR-19). In flat timing of release 1.1 the
 clock reaches all flops at 524 to 583 ps with a skew of 58.9 ps, and the
 port registers lie within 33.9 ps of their mean. In the present layouts
-(record 021) each tile's clock port drives one root buffer, the tile's own
-insertion is 220 ps, and the tiles' clock gates are fixed beside their
-leaves before placement; the clock reaches all flops at 511 to 550 ps with
-a skew of 38.6 ps, and the port registers lie within 15.0 ps of their mean.
+(records 021 and 022) each tile's clock port drives one root buffer, the
+tile's own insertion is 220 ps, and the tiles' clock gates are fixed beside
+their leaves before placement; the clock reaches all flops at 511 to 550 ps
+with a skew of 38.6 ps, and the port registers lie within 14.9 ps of their
+mean.
 
 ``axi_clk`` reaches its registers at 501 to 538 ps, with its port registers
-within 20.1 ps of their mean, which lies 5 ps before that of ``clk``
-(record 021).
+within 20.3 ps of their mean, which lies 5 ps before that of ``clk``
+(record 022).
 
 The limit on port registers is sign-off's 5% of the 909 ps period. The clock
 pins of all registers are also held to sign-off's slew limit of 60 ps at the

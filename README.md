@@ -15,35 +15,29 @@ edge, 17 cycles after its operands arrive. The block is built in ASAP7 at
 ![Routed top](runs/vxu.png)
 
 *The routed top after its ECO, 181.6 x 386.64 um, with the eight tiles in
-mirrored pairs (record 021, clean run of b66dd29).*
+mirrored pairs (record 022, clean run of 0ffecf7).*
 
 ## Status
 
-The layouts of both levels are built from commit b66dd29; the later
+The layouts of both levels are built from commit 0ffecf7; the later
 commits change documents, `runs/`, `runs/signoff.csv` and `signoff/pending`
-only. Two `make signoff` runs were made on clean checkouts of b66dd29 with
-an empty `build/` (record 021), and built the same layouts to the last
-digit of every figure read:
+only. One `make signoff` ran on a clean checkout of 0ffecf7 with an empty
+`build/` and the release bars (record 022):
 
-- Run C recorded its figures into `runs/signoff.csv` (`--record`, so its
-  record check compared nothing): `SIGNOFF PASS vxu_tile` (27 passed) and,
-  for the top, every check passed (28) but one item of `goals`, which asked
-  that the pending row of the power goal be removed, since the block now
-  meets it at 120.55 mW. Commit 0b40100 removed that row and the other rows
-  that these layouts close, and took the recorded figures.
-- The release run, with the release bars (`make signoff` as it stands):
-  `SIGNOFF PASS vxu_tile` (28 passed, its record check included) and
-  `SIGNOFF FAIL vxu` (29 passed, the record check included; failed:
-  `goals`, on one item only: the pending row of the power goal, under which
-  nothing fails). That run had read `signoff/pending` of b66dd29 before
-  commit 0b40100 removed the row, so **the top is not yet signed off by
-  one whole run**: its next clean `make signoff` is expected to pass, and
-  `signoff run signoff/vxu.toml --only power,goals` (the release bars
-  refuse `--only`) on the same build with the present list passed the
-  power goal (120.55 mW) with no complaint of a pending row, but is no
-  verdict: the other two goal items need figures of the checks it left out.
+- `SIGNOFF PASS vxu_tile` (28 passed, its record check included).
+- `SIGNOFF PASS vxu` (30 passed; levels, goals and record included; the
+  power goal met at 120.50 mW against 121.0).
+- The own checks: scan shift, four-state, SLVT share, flat clock tree
+  (port registers within 14.9 ps of their mean, skew 38.6 ps, insertion
+  511 to 550 ps), flat timing (setup +20.7 ps at SS, hold +6.0 ps at FF,
+  both modes), summed drop, the timing model check (every port within
+  1.3 ps of the top's own timing) and the equivalence proof of both final
+  netlists pass; the power ratios fail as listed (idle 21.8%, two tiles
+  41.3%).
 
-The own checks of `make signoff` (run C): scan shift, four-state, SLVT share, flat clock tree (port registers within 15.0 ps of their mean, skew 38.6 ps, insertion 511 to 550 ps) and summed drop pass; the power ratios fail as listed (idle 21.9%, two tiles 41.3%); **flat timing fails**: hold at FF in the functional mode reads -0.49 ps from `stream_e_in[196]` to the west column's arriving register (the top alone reads +9.1 ps at the same corner), listed in `signoff/pending`. The flat shift-mode figures, the timing model check and the equivalence proof of the final netlists had not finished when this README was written, so they are not claimed here.
+The tile is that of record 021 cell for cell (its DEF is the same byte for
+byte), and so is the top up to its routed database; the top's hold ECO
+differs (record 022).
 
 Against release 1.1 (commit 0171acb, record 019), these layouts carry:
 
@@ -72,12 +66,20 @@ Against release 1.1 (commit 0171acb, record 019), these layouts carry:
   drives one root buffer; and the ECO of each level moves cells with room
   to spare to the slower, lower-power threshold voltage on sign-off's
   parasitics (record 021).
+- **The top's hold ECO by class of end.** Ends that inputs with budgets
+  on `clk` drive keep 20 ps (flat timing counts those budgets from a
+  register mean 9.6 ps earlier than the top alone does), those on
+  `axi_clk` 10 ps and ends between registers 6 ps. Short ends first have
+  their hold delay cells lengthened where setup keeps 30 ps, and only the
+  rest take a cell: 93 instead of 383 (record 022).
+- **The block's timing model timed as sign-off times it**, with the
+  inputs of a gate that share a net taken one by one (record 022).
 
 Release 1.1 has the power-up fault above, and its idle and two-tile ratios
 (7.7% and 30.7%) were measured with the stream words held. Release 1.0 is
 commit ea436c5 (record 015). Each is rebuilt by `make signoff` in a clean
 checkout of its commit with an empty `build/`, and the present layouts
-likewise from b66dd29 or from the commit of this README, whose build inputs
+likewise from 0ffecf7 or from the commit of this README, whose build inputs
 are the same. The run table and the record of every deciding run are in
 `runs/runs.rst`.
 
@@ -85,52 +87,54 @@ RTL freeze is declared at commit c3ff051, the last commit that changed the
 RTL. The outline is frozen and locked as a goal on `die_area_um2`: the tile
 is 160.0 x 38.88 um (6,221 um2, 144 rows of 0.27 um) and the top's die is
 181.6 x 386.64 um (70,214 um2), with the tiles taking 49,766 um2 and the
-top's own cells 4,053 um2. The block places 8 x 27,057 + 28,805 =
-245,261 cells, against the specification's estimate of about 231,000
-and the release target of 245,000 (missed, listed in `signoff/pending`);
-records 016, 017 and 019 break the cells and the power down by cause.
+top's own cells 4,046 um2. The block places 8 x 27,057 + 28,515 =
+244,971 cells, against the specification's estimate of about 231,000
+and the release target of 245,000; records 016, 017 and 019 break the
+cells and the power down by cause.
 
 ## Targets and measured results
 
 The targets of the block implementation specification are compared below
-with the measured figures of the clean runs of b66dd29 (record 021).
+with the measured figures of the clean run of 0ffecf7 (record 022).
 
 | Target | Limit | Tile | Top | Source |
 |---|---|---|---|---|
-| Setup slack at SS, func and shift | >= 0 | +22.1 ps | +29.9 ps; flat +21.3 ps (func) | sign-off slack; own flat timing |
-| Hold slack at FF, func and shift | >= 0 | +6.2 ps | +9.1 ps; flat **-0.5 ps (func, missed)** | sign-off slack; own flat timing |
+| Setup slack at SS, func and shift | >= 0 | +22.1 ps | +29.8 ps; flat +20.7 ps (func) | sign-off slack; own flat timing |
+| Hold slack at FF, func and shift | >= 0 | +6.2 ps | +6.1 ps; flat +6.0 ps | sign-off slack; own flat timing |
 | Results per cycle, sustained run | 16 | 16 | 16 | testbench, `test=workload` |
 | Latency, arriving to departing register | <= 18 (two ALUs) | 17 | 17 | testbench |
 | Departing words known after power-up | edge 19 (14 with one ALU) | | met | power-up bench, `make ci-powerup` (RTL) |
 | SLVT share of cells | <= 25% | 3.8% | 0.5% | own script, `make own-vt-share` |
 | Clock insertion, pin to any flop | <= 600 ps | 220 ps | 511 to 550 ps flat | sign-off clocks; own flat clock tree |
 | Clock skew | <= 100 ps | 18.5 ps | 38.6 ps flat | as above |
-| Port registers from their mean | within 45 ps | 10.3 ps | 15.0 ps flat | as above |
-| Idle power share of full load, streams changing | <= 15% | | **21.9% (26.37 mW, missed)** | own script, `make own-power-ratios` |
-| Two-tile power share of full load, streams changing | <= 40% | | **41.3% (49.82 mW, missed)** | as above |
-| Static IR drop at full load | tile 0.4%, top 2.0% | 0.165% VDD, 0.160% VSS | 1.713% VDD, 1.874% VSS | sign-off ir |
-| Static IR drop, levels summed, 1.25 x full load | <= 3% per rail | | 2.348% VDD, 2.543% VSS | own script, `make own-ir-sum` |
+| Port registers from their mean | within 45 ps | 10.3 ps | 14.9 ps flat | as above |
+| Idle power share of full load, streams changing | <= 15% | | **21.8% (26.32 mW, missed)** | own script, `make own-power-ratios` |
+| Two-tile power share of full load, streams changing | <= 40% | | **41.3% (49.78 mW, missed)** | as above |
+| Static IR drop at full load | tile 0.4%, top 2.0% | 0.165% VDD, 0.160% VSS | 1.714% VDD, 1.874% VSS | sign-off ir |
+| Static IR drop, levels summed, 1.25 x full load | <= 3% per rail | | 2.349% VDD, 2.543% VSS | own script, `make own-ir-sum` |
 | Router and LEF rules | no marker | 0 | 0 | sign-off routing |
 | DRC | no marker beyond a stock block's | 0 | 0 | sign-off drc |
 | Outline (locked goal on die_area_um2) | tile 6,221, top 70,214 um2 | 6,220.8 | 70,213.8 | sign-off goals |
-| Full-load power at SS | release goal 121.0 mW | 13.083 mW | 120.55 mW (tiles 104.66) | sign-off power and goals |
+| Full-load power at SS | release goal 121.0 mW | 13.083 mW | 120.50 mW (tiles 104.66) | sign-off power and goals |
 | Coverage, lines and branches | >= 90% | 100% | 100% | sign-off coverage |
 | Mutants caught, all and control | 26 of 30, 14 of 20 | 30, 19 | 30, 20 | sign-off mutants |
 | Cells (synthesized) | tile 54,000, top 30,000 | 24,771 | 15,095 | synthesis |
 
 The release's own targets (set at release 1.1 against release 1.0) are
 compared below; the margins are sign-off's at each level and the own flat
-timing check's across it.
+timing check's across it. No figure of 0ffecf7 misses its target.
 
-| Figure | Release target | Release 1.1 | 85d8254 | b66dd29 |
-|---|---|---|---|---|
-| Full-load power at SS, block | <= 121.0 mW | 120.21 mW | 122.31 mW | 120.55 mW |
-| Placed cells, tile / top / block | block <= 245,000 | 26,936 / 29,062 / 244,550 | 26,960 / 29,190 / 244,870 | 27,057 / 28,805 / **245,261** |
-| Setup at SS, tile / top / flat | >= +20 ps | +26.9 / +41.4 / +26.9 ps | +39.9 / +47.1 / +25.4 ps | +22.1 / +29.9 / +21.3 (func) ps |
-| Hold at FF, tile / top / flat | >= +5, flat >= +2.5 ps | +6.4 / +10.0 / +3.8 ps | +6.1 / +5.6 / +3.4 ps | +6.2 / +9.1 / **-0.5** (func) ps |
-| Port registers from their mean, flat | <= 35 ps | 33.9 ps | 49.2 ps | 15.0 ps |
-| SLVT share, tile / top | no higher than 1.0 (7.9% / 2.1%) | 6.0% / 2.3% | 8.0% / 2.7% | 3.8% / 0.5% |
+| Figure | Release target | Release 1.1 | 85d8254 | b66dd29 | 0ffecf7 |
+|---|---|---|---|---|---|
+| Full-load power at SS, block | <= 121.0 mW | 120.21 mW | 122.31 mW | 120.55 mW | 120.50 mW |
+| Placed cells, tile / top / block | block <= 245,000 | 26,936 / 29,062 / 244,550 | 26,960 / 29,190 / 244,870 | 27,057 / 28,805 / 245,261 | 27,057 / 28,515 / 244,971 |
+| Setup at SS, tile / top / flat | >= +20 ps | +26.9 / +41.4 / +26.9 ps | +39.9 / +47.1 / +25.4 ps | +22.1 / +29.9 / +21.3 ps | +22.1 / +29.8 / +20.7 ps |
+| Hold at FF, tile / top / flat | >= +5, flat >= +2.5 ps | +6.4 / +10.0 / +3.8 ps | +6.1 / +5.6 / +3.4 ps | +6.2 / +9.1 / -0.5 ps | +6.2 / +6.1 / +6.0 ps |
+| Port registers from their mean, flat | <= 35 ps | 33.9 ps | 49.2 ps | 15.0 ps | 14.9 ps |
+| SLVT share, tile / top | no higher than 1.0 (7.9% / 2.1%) | 6.0% / 2.3% | 8.0% / 2.7% | 3.8% / 0.5% | 3.8% / 0.5% |
 
+The flat figures of 0ffecf7 are the worse of the functional and shift
+modes; those of the earlier columns are the functional mode's.
 A missed figure is in bold. Release 1.1's idle and two-tile figures (9.30
 and 36.89 mW) were measured with the stream words held and are not
 comparable with the present ones.
@@ -138,18 +142,31 @@ comparable with the present ones.
 ## Open items and known weaknesses
 
 Each item below is listed in `signoff/pending` where it is a limit or a
-target; records 019, 020 and 021 give the runs.
+target; records 019 to 022 give the runs.
 
-- **Idle and two-tile power with the streams changing.** Idle 21.9% of
+- **Idle and two-tile power with the streams changing.** Idle 21.8% of
   full load against 15%, two tiles 41.3% against 40%. The streams pass
   every cycle whatever the block executes, and the top's stream column
   flops, repeaters, port buffers, hold cells and clock tree with the
   tiles' feedthroughs take about a fifth of full load on their own
   (record 020). Meeting 15% needs less stream power, not less tile power.
-- **Placed cells.** The block places 245,261 cells against the
-  release target of 245,000. The tile's synthesis now meets its clock and
-  gives 262 more cells than the one of 85d8254, which missed it by 68 ps.
-- **Thin margins.** Flat hold at FF in the functional mode is -0.49 ps on a stream input into the west column (missed, listed): the flat port budgets count from a register mean that includes the tiles' port registers, and the top's hold ECO pads stream inputs to 10 ps on the top's own timing only, which here left too little. The tile's setup at SS is +22.1 ps, 2.1 ps over the release's +20, after its ECO's threshold voltage recovery, whose floor is 25 ps; flat setup at SS is +21.3 ps (func).
+- **Thin margins.** The tile's setup at SS is +22.1 ps and flat setup at
+  SS +20.7 ps (from `scan_in[30]` into tile 7's chain), 2.1 and 0.7 ps over
+  the release's +20. The block places 244,971 cells, 29 under the
+  release's 245,000.
+- **The top's hold ECO.** Its margins (20 ps for inputs on `clk`, 10 ps
+  on `axi_clk`, 6 ps between registers) and its setup floor of 30 ps were
+  set on one layout and not varied. It times `scan_en`'s paths in the
+  functional mode with `scan_en` freed, not in the shift mode; sign-off's
+  shift mode and the own flat timing checked them on the delivered
+  layout. The stream inputs still take about two hold delay cells each,
+  because the column registers are clocked 43 ps after the mean of the
+  top's registers (record 022).
+- **Tile timing views.** The tile's views, which the top's layout and the
+  block's model read, are written with the layout tool's own timing of
+  gate inputs that share a net; written as sign-off times them, their arcs
+  move by up to 6 ps at small slews (34 ps at the largest slews of their
+  tables). The block's model is timed as sign-off times it (record 022).
 - **Threshold voltage recovery floors.** The ECOs keep 25 ps of setup at
   the tile and 30 ps at the top on sign-off's parasitics; each floor was
   set on one layout and not varied (record 021).
