@@ -122,6 +122,11 @@ top's configuration gives for its margins are trial 3's.
 * Own checks: scan shift, four-state, SLVT share, flat clock tree, flat
   timing, summed drop, the timing model check and the equivalence proof of
   both final netlists pass; the power ratios fail as listed (section 5).
+* The run took 2 h 26 min beside other work and exited 1, on the power
+  ratios alone; the functional path report and the views were built. The
+  views' list marks the checkout dirty, because the pictures and the
+  ``--record`` run below had rewritten ``runs/`` in it by then; no build
+  input differed from 0ffecf7.
 * ``signoff run signoff/vxu.toml --record --only
   slack,power,placement,routing,constrained`` on the same build then wrote
   the top's moved figures into ``runs/signoff.csv`` (cell area 4,046.3
