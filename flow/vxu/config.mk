@@ -131,14 +131,15 @@ export ECO_VT_RECOVERY_FLOOR = 30
 # registers, the tiles' included, which comes 9.6 ps before the top's own
 # (record 021), so ends that inputs with budgets on clk drive keep 20 ps in
 # the top's ECO (scan_en's into the register file too), and those on
-# axi_clk 10 ps for sign-off's choice of reference register. Ends between registers, timed alike by the ECO and sign-off on
-# the same parasitics, keep 6 ps as in the tile (TOP_ECO_MARGIN). Short ends
-# first have their hold delay cells lengthened, down to a setup slack of
-# 30 ps through each, and take a buffer only where that is not enough. On
-# the routed top of record 021, 831 of 921 short ends were lengthened by
-# 1,035 swaps and 90 took a buffer, where 383 buffers had been added; flat
-# hold at FF rose from -0.49 to +4.4 ps, the top's own from +9.1 to +6.1,
-# and setup stayed at +29.8 ps (record 022).
+# axi_clk 10 ps for sign-off's choice of reference register. Ends between
+# registers, timed alike by the ECO and sign-off on the same parasitics,
+# keep 6 ps as in the tile (TOP_ECO_MARGIN). Short ends first have their
+# hold delay cells lengthened, down to a setup slack of 30 ps through each,
+# and take a delay cell only where that is not enough. On the delivered top
+# 831 of 924 short ends were lengthened and 93 took a cell, where the
+# former ECO added 383 buffers; flat hold at FF rose from -0.49 to +6.0 ps,
+# the top's own went from +9.1 to +6.1 ps, and setup stayed at +29.8 ps
+# (record 022).
 export ECO_INPUT_HOLD_MARGINS = clk 20 axi_clk 10
 export ECO_HOLD_LENGTHEN = 30
 

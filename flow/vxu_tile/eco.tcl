@@ -31,8 +31,9 @@ foreach corner $::env(CORNERS) {
 # where the worst setup slack through it stays at or above
 # ECO_VT_RECOVERY_FLOOR (ps). A twin has the same outline and pins, so the
 # wires stand as they are, and a slower cell only adds hold slack.
+# vt_recovery.tcl also gives worst_output_slack, which the hold edits use.
+source [file join [file dirname [info script]] vt_recovery.tcl]
 if { [info exists ::env(ECO_VT_RECOVERY_FLOOR)] && $::env(ECO_VT_RECOVERY_FLOOR) ne "" } {
-  source [file join [file dirname [info script]] vt_recovery.tcl]
   set ::env(VT_RECOVERY_FLOOR) $::env(ECO_VT_RECOVERY_FLOOR)
   recover_vt_floor
 }
@@ -141,16 +142,6 @@ proc eco_hold_slack { pin } {
   set end [lindex $ends 0]
   return [list [sta::time_sta_ui [$end slack]] [[$end path] pins]]
 }
-proc eco_setup_slack { inst } {
-  set worst 1e30
-  foreach pin [get_pins -quiet -of_objects $inst -filter "direction == output"] {
-    set slack [get_property $pin slack_max]
-    if { $slack ne "" && $slack ne "INF" && $slack < $worst } {
-      set worst $slack
-    }
-  }
-  return $worst
-}
 # Lengthens the hold delay cells of one end's worst hold path until the
 # end has its margin; returns 1 if it has.
 proc eco_lengthen_end { pin need setup_floor } {
@@ -176,7 +167,7 @@ proc eco_lengthen_end { pin need setup_floor } {
       }
       set longer [lindex $hold_ladder [expr { $step + 1 }]]
       replace_cell $inst [lindex [get_lib_cells */$longer] 0]
-      if { [eco_setup_slack $inst] < $setup_floor } {
+      if { [worst_output_slack $inst] < $setup_floor } {
         replace_cell $inst [lindex [get_lib_cells */$master] 0]
         lappend tried $name
         continue
