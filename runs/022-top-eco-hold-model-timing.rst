@@ -132,6 +132,11 @@ top's configuration gives for its margins are trial 3's.
   the top's moved figures into ``runs/signoff.csv`` (cell area 4,046.3
   um2, wire length 200,861 um, power 120.504 mW, setup +29.8 ps, hold
   +6.05 ps); the tile's rows are run C's, which its layout repeats.
+* Commit 6b88c5a then replaced the ECO's copy of ``worst_output_slack``
+  by the one of ``vt_recovery.tcl`` and gave the top's configuration the
+  delivered figures in a comment. ``make run-eco-tile`` and ``make
+  run-eco-top`` with it, on this build's routed databases and sign-off
+  parasitics, wrote the same ECO DEFs byte for byte.
 
 
 5. Figures
@@ -195,6 +200,12 @@ picture and drop maps are those of record 021, whose layout this is.
   delivered layout by sign-off's shift mode and the own flat timing only.
 * The margins (20, 10 and 6 ps) and the setup floor of 30 ps were set on
   one layout each and not varied.
+* The 20 ps margin on ``clk``'s inputs covers a difference that lies in the
+  constraints: the top alone and flat timing count the same budgets from
+  different register means. A fix at that depth would count both from one
+  reference; the budgets are written with sign-off's own helper, which the
+  project does not change, so the ECO pays for the difference in delay
+  cells.
 * Hold delay cells are lengthened where setup has room, so the top's hold
   margin at the stream inputs is spent in delay cells, not in a clock
   tree that meets the inputs' budget: the stream inputs still take about

@@ -19,9 +19,12 @@ mirrored pairs (record 022, clean run of 0ffecf7).*
 
 ## Status
 
-The layouts of both levels are built from commit 0ffecf7; the later
-commits change documents, `runs/`, `runs/signoff.csv` and `signoff/pending`
-only. One `make signoff` ran on a clean checkout of 0ffecf7 with an empty
+The layouts of both levels are built from commit 0ffecf7. Of the later
+commits, 6b88c5a changes the ECO script (its setup check calls the
+existing `worst_output_slack` instead of a copy) and a comment of the
+top's configuration; both ECOs, run again with it on the routed databases
+of the run below, gave the same DEFs byte for byte. The others change
+documents, `runs/`, `runs/signoff.csv` and `signoff/pending` only. One `make signoff` ran on a clean checkout of 0ffecf7 with an empty
 `build/` and the release bars (record 022):
 
 - `SIGNOFF PASS vxu_tile` (28 passed, its record check included).
@@ -79,8 +82,8 @@ Release 1.1 has the power-up fault above, and its idle and two-tile ratios
 (7.7% and 30.7%) were measured with the stream words held. Release 1.0 is
 commit ea436c5 (record 015). Each is rebuilt by `make signoff` in a clean
 checkout of its commit with an empty `build/`, and the present layouts
-likewise from 0ffecf7 or from the commit of this README, whose build inputs
-are the same. The run table and the record of every deciding run are in
+likewise from 0ffecf7 or from the commit of this README, whose ECO gives
+the same layouts (above). The run table and the record of every deciding run are in
 `runs/runs.rst`.
 
 RTL freeze is declared at commit c3ff051, the last commit that changed the
